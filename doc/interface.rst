@@ -1,0 +1,294 @@
+Polaris-DAS interface
+=====================
+
+This page gives what you see at the ports and registers of ``polaris_das``,
+fully enough to drive and check the block. The datapath behind it is
+specified in :doc:`plan`.
+
+Ports
+-----
+
+Every input is taken into a register at the pin, and every output leaves from
+a register, with one exception: ``phase_ready`` drives the output queue's
+read pointer and the output registers' load enable through a few gates, since
+a registered ready would lose or repeat a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - sample clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - ``clk`` domain reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - the ADC bus holds a sample
+   * - ``adc_pulse``
+     - in
+     - 1
+     - clk
+     - first sample of a pulse (round-trip time 0); counts only with
+       ``adc_valid``
+   * - ``adc_sig_i``, ``adc_sig_q``
+     - in
+     - 10 each
+     - clk
+     - signal baseband, signed
+   * - ``adc_ref_i``, ``adc_ref_q``
+     - in
+     - 10 each
+     - clk
+     - reference-tap baseband, signed
+   * - ``phase_valid``
+     - out
+     - 1
+     - clk
+     - the phase stream holds a result
+   * - ``phase_ready``
+     - in
+     - 1
+     - clk
+     - the framer takes the result
+   * - ``phase_data``
+     - out
+     - 32
+     - clk
+     - unwrapped phase ``P`` (2π = 2^16)
+   * - ``phase_channel``
+     - out
+     - 12
+     - clk
+     - channel index ``c``
+   * - ``phase_last``
+     - out
+     - 1
+     - clk
+     - last streamed channel of the pulse
+   * - ``thru_in_valid``, ``thru_in_data``
+     - in
+     - 1, 128
+     - clk
+     - through-bus entry
+   * - ``thru_out_valid``, ``thru_out_data``
+     - out
+     - 1, 128
+     - clk
+     - through-bus exit
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - ``pclk`` domain reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - pclk
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - transfer done, transfer refused
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable; test mode (clock gates open, reset synchronizers
+       bypassed)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - clk, pclk
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+
+ADC bus
+-------
+
+A sample is taken on every ``clk`` edge with ``adc_valid`` at 1. It is
+accepted only while the datapath is active. ``adc_pulse`` without
+``adc_valid`` is ignored. The first result of a pulse can leave no earlier
+than the channel's 32nd sample plus the pipeline latency. The bus is ignored
+while ``rst_n`` is asserted and for two cycles after it ends.
+
+Phase stream
+------------
+
+A result is transferred on each ``clk`` edge at which ``phase_valid`` and
+``phase_ready`` are both 1. ``phase_valid``, ``phase_data``,
+``phase_channel`` and ``phase_last`` hold until the transfer. ``phase_ready``
+may change in any cycle, and a cycle with ``phase_ready`` at 0 stalls the
+stream with no loss or repeat. Within a pulse the channels leave in
+increasing order, each at most once. When the queue is full a new result is
+dropped and counted in ``DROPS``, and its unwrapped phase is still written,
+so that later pulses unwrap correctly. ``phase_last`` follows the rules of
+the specification's *Output stream* section. ``phase_valid`` is 0 while
+``rst_n`` is asserted.
+
+Through-bus
+-----------
+
+``thru_out_valid`` and ``thru_out_data`` repeat ``thru_in_valid`` and
+``thru_in_data`` exactly two ``clk`` cycles later, on every cycle, whatever
+the datapath does. ``thru_out_valid`` is 0 while ``rst_n`` is asserted and in
+the two cycles after it ends. The data bits are not reset.
+
+APB
+---
+
+The slave follows APB3. Its inputs are registered at the pins, so every
+transfer takes two wait states: ``apb_pready`` is 1 in the third cycle of
+the access phase, for that cycle only, together with ``apb_prdata`` and
+``apb_pslverr``. A refused transfer completes in the same time with
+``apb_pslverr`` at 1 and no effect. Reads have no side effect.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``; not reset by ``presetn``, undefined until written
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 ``PENDING`` (commit pending or flush in progress), bit 1
+       ``CLK_RESET`` (sticky, set when a ``clk`` domain reset is seen; write
+       1 to clear), bit 2 ``CLK_IN_RESET`` (live), bit 3 ``SNAP_BUSY``
+   * - 0x008
+     - ``COMMIT``
+     - WO
+     - any write starts a commit
+   * - 0x00C
+     - ``INFO``
+     - RO
+     - bits 7:0 ``TAPS``
+   * - 0x010
+     - ``GAUGE``
+     - RW
+     - bits 7:0, 1 to 255
+   * - 0x014
+     - ``LASER_DELAY``
+     - RW
+     - bits 7:0, 1 to 255
+   * - 0x018
+     - ``CHANNELS``
+     - RW
+     - bits 11:0, 1 to 2,560
+   * - 0x01C
+     - ``SHIFT``
+     - RW
+     - bits 3:0, 0 to 15
+   * - 0x020
+     - ``SNAPSHOT``
+     - WO
+     - any write copies the counters into ``DROPS`` and ``PULSES``
+   * - 0x024
+     - ``DROPS``
+     - RO
+     - results dropped by a full queue, at the last snapshot
+   * - 0x028
+     - ``PULSES``
+     - RO
+     - pulses started, at the last snapshot
+   * - 0x100 + 4m
+     - ``COEF[m]``
+     - RW
+     - coefficients ``4m`` to ``4m+3``, one a byte: bits ``8i+3 .. 8i`` hold
+       ``ci[4m+i]`` and bits ``8i+7 .. 8i+4`` hold ``cq[4m+i]``;
+       ``m`` from 0 to ``TAPS/4 - 1``
+
+Reserved bits read 0 and ignore writes. ``GAUGE``, ``LASER_DELAY``,
+``CHANNELS``, ``SHIFT``, ``COEF`` and ``CTRL`` are not reset by either reset
+and are undefined until written. The counters are 32 bits, cleared by
+``rst_n``, and wrap.
+
+Refused transfers
+-----------------
+
+A transfer is refused, with ``apb_pslverr`` and no effect, when:
+
+* its address is not in the table, or it writes a read-only register or
+  reads a write-only one (``COMMIT`` and ``SNAPSHOT`` read as refused),
+* it writes ``GAUGE``, ``LASER_DELAY``, ``CHANNELS``, ``SHIFT`` or a
+  ``COEF`` word while ``STATUS.PENDING`` is 1,
+* it writes a value outside the field's range (``GAUGE`` or ``LASER_DELAY``
+  of 0, ``CHANNELS`` of 0 or above 2,560, any bit set above the field),
+* it writes ``COMMIT`` while ``STATUS.PENDING`` is 1, or with
+  ``CHANNELS <= ceil(GAUGE / 4)``,
+* it accesses ``COMMIT``, ``SNAPSHOT``, ``DROPS`` or ``PULSES``, which live
+  in the ``clk`` domain, while ``STATUS.CLK_IN_RESET`` is 1, or writes
+  ``SNAPSHOT`` while ``SNAP_BUSY`` is 1.
+
+``CTRL`` and ``STATUS`` are always accepted.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - D1
+     - write of sample ``n`` and read of ``n - LASER_DELAY`` in one cycle
+     - different words, since ``LASER_DELAY`` is 1 to 255
+   * - D2, D3
+     - write of bin ``b`` and read of ``b - GAUGE``
+     - in different cycles of the bin; the read returns the partner's value
+   * - unwrap bank
+     - read-modify-write of channel ``c``
+     - one channel at a time, every 32 cycles at most; no other access
+   * - configuration fields
+     - APB write while a commit is pending
+     - refused with ``apb_pslverr``; the field keeps its value
+   * - ``COMMIT``
+     - write while a commit is pending
+     - refused with ``apb_pslverr``; the pending commit goes on
+   * - ``clk`` domain registers
+     - access while ``rst_n`` is asserted
+     - refused with ``apb_pslverr``
+   * - output queue
+     - result while the queue is full
+     - result dropped, ``DROPS`` incremented, unwrap state written
+   * - active copy
+     - commit load and a pulse start in the same cycle
+     - the pulse runs on the new set
+   * - ``ENABLE``
+     - cleared in mid-pulse
+     - the pulse ends, complete channels are streamed, the last is marked

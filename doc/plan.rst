@@ -1,0 +1,374 @@
+Polaris-DAS specification
+=========================
+
+Polaris-DAS demodulates one fiber of a distributed acoustic sensing (DAS)
+interrogator. It takes the signal and reference-tap baseband from the
+acquisition front end, compresses each probe pulse with a matched filter,
+forms the differential phase of every channel over a programmable gauge,
+removes the laser phase noise measured on the reference tap, and unwraps each
+channel's phase from pulse to pulse. The result leaves on a valid/ready stream
+towards the packet framer. A 128-bit raw-capture bus from the front end passes
+through the block on its way to the trace buffer controller.
+
+The block is one flat level, ``polaris_das``, in sky130hd at 75 MHz, with
+eight SRAM macros. Two instances sit on an interrogator chip, one per fiber.
+The ports and registers are specified in :doc:`interface`, and the review
+of this plan is kept in :doc:`design_review`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 13.333 ns (75 MHz)
+     - sample clock: ADC bus, datapath, phase stream, through-bus
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - APB registers and the commit control, asynchronous to ``clk``
+
+The functional mode is ``func``. In the scan shift mode ``shift`` both clocks
+run at 40 ns with ``scan_en`` and ``test_mode`` at 1. Setup is closed at
+ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold there and at
+ff_n40C_1v95 with 0.05 ns. The ``clk`` tree must have an insertion delay of at
+most 3.5 ns and a skew of at most 0.6 ns over every ``clk`` sink, the macros'
+clock pins included.
+
+Number formats
+--------------
+
+Every value is two's complement unless stated otherwise. A phase angle is a
+16-bit unsigned fraction of a turn (2π = 2^16), and an unwrapped phase is a
+32-bit value in the same unit. ``sext16(v)`` sign-extends the 16-bit value
+``v`` to 32 bits, ``a >>> s`` is an arithmetic shift (rounding towards minus
+infinity), and all sums of phases wrap modulo 2^32 or 2^16 as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC samples (``adc_sig_*``, ``adc_ref_*``)
+     - 10-bit signed
+   * - coefficient ``c[k]``, I and Q
+     - 4-bit signed each
+   * - compressed bin ``y(b)``, I and Q
+     - 16-bit signed
+   * - laser phase ``θ(n)``, delayed laser phase ``θd(n)``
+     - 32-bit unwrapped phase
+   * - channel product sum ``S(c)``
+     - 35-bit signed, I and Q
+   * - channel phase ``ψ(c)``
+     - 16-bit angle
+   * - streamed phase ``P(c)``
+     - 32-bit unwrapped phase
+
+Samples, pulses, bins and channels
+----------------------------------
+
+A sample is accepted when ``adc_valid`` is 1 while the datapath is active
+(enabled and configured, see below). Accepted samples are numbered ``n`` in
+order of arrival. Cycles without an accepted sample advance no counter.
+
+A pulse starts at an accepted sample with ``adc_pulse`` at 1, whose number is
+``s``. Its round-trip time ``r = n - s`` counts accepted samples from 0. Bin
+``b`` holds the samples ``r = 8b`` to ``8b+7``, and channel ``c`` holds bins
+``4c`` to ``4c+3`` (32 samples, 43.6 m). A pulse ends at the earliest of:
+
+* the completion of channel ``CHANNELS - 1`` (its last sample is accepted),
+* the next pulse start, which cuts it short,
+* the datapath leaving the active state (disable), which also cuts it short.
+
+A bin or channel that is not complete when its pulse is cut short is
+discarded. Samples accepted while no pulse is open still enter the filter
+window and the laser phase, but form no bin.
+
+Bin ``b`` has a gauge partner only for ``b >= GAUGE``, so channel ``c`` is
+computed only if ``4c >= GAUGE``. The first computed channel is therefore
+``ceil(GAUGE / 4)``, and a pulse computes the channels ``ceil(GAUGE/4)`` to
+``CHANNELS - 1`` unless it is cut short.
+
+Laser phase
+-----------
+
+The reference tap is turned into an angle by a vectoring CORDIC, the same one
+that the differential phase uses (see `CORDIC`_), with inputs
+``x0 = adc_ref_i * 64`` and ``y0 = adc_ref_q * 64`` on 20-bit registers.
+Its 16-bit angle ``z(n)`` is unwrapped over the accepted samples::
+
+   θ(n) = θ(n-1) + sext16(z(n) - θ(n-1)[15:0])     (mod 2^32)
+
+with ``θ = 0`` before the first sample accepted after ``rst_n``.
+
+Delay line D1 returns the laser phase ``LASER_DELAY`` accepted samples back,
+``θd(n) = θ(n - LASER_DELAY)``, with ``LASER_DELAY`` from 1 to 255. Its value
+covers the compressor's group delay and the skew between the two arms.
+``θd(n)`` is undefined while ``n - LASER_DELAY`` lies before the first sample
+accepted after ``rst_n``, so a pulse should start no earlier than 255 accepted
+samples after a reset. The
+bin's laser phase is the delayed laser phase at the bin's last sample::
+
+   θb(b) = θd(s + 8b + 7)
+
+Pulse compressor
+----------------
+
+The compressor is a complex matched filter on the accepted samples
+``x(n) = adc_sig_i + j adc_sig_q``. Its ``TAPS`` coefficients
+``c[k] = ci[k] + j cq[k]`` are programmed as the conjugate time reverse of the
+chirp. Bin ``b`` of a pulse is the filter output at its last sample::
+
+   acc(b) = sum over k = 0 .. TAPS-1 of c[k] * x(s + 8b + 7 - k)
+   y(b)   = sat16((acc(b) + round) >>> SHIFT),  round = 2^(SHIFT-1), or 0 for SHIFT = 0
+
+The product is the plain complex product (``re = ci*xi - cq*xq``,
+``im = ci*xq + cq*xi``), and ``sat16`` clamps each part to -32768 .. 32767.
+``acc`` is exact (at most 21 bits for 80 taps). The samples
+``x(s + 8b + 7 - k)`` may lie before the pulse start, and are then the
+samples accepted just before it. Samples older than the first sample
+accepted after ``rst_n`` are undefined, so the first ``TAPS`` samples after
+a reset feed no valid bin.
+
+``TAPS`` is a multiple of 8 from 48 to 80 and sets the area only. The
+compressor is a polyphase decimator: the window is a shift register of
+``TAPS - 7`` samples that shifts on each accepted sample, and each of the
+``TAPS/8`` complex multiply-accumulates (CMACs) multiplies the fixed window
+position ``8j`` by coefficient ``8j + 7 - r mod 8``, so that only the
+coefficients rotate. Each CMAC accumulates eight products, and the
+``TAPS/8`` partial sums are added in a registered tree once per bin.
+
+Differential phase
+------------------
+
+Delay line D2 holds the compressed bins and D3 the bins' laser phases, each
+addressed by the bin number modulo 256, so that the partner ``GAUGE`` bins
+back (1 to 255) is read before it is overwritten. For each bin
+``b >= GAUGE`` of channel ``c``::
+
+   p(b)  = y(b) * conj(y(b - GAUGE))
+   S(c)  = sum over b = 4c .. 4c+3 of p(b)                       (35-bit signed)
+   d(b)  = θb(b) - θb(b - GAUGE)                                  (32-bit signed, wrapping)
+   D(c)  = sum over b = 4c .. 4c+3 of d(b)                       (34-bit signed)
+   λ(c)  = (D(c) >>> 2) mod 2^16
+
+``p = (yi*gi + yq*gq) + j (yq*gi - yi*gq)`` where ``g = y(b - GAUGE)``. The
+channel sum is normalized before its CORDIC: ``sh`` is the smallest shift
+from 0 to 17 for which both ``S_re >>> sh`` and ``S_im >>> sh`` lie in
+-2^17 .. 2^17 - 1, and the CORDIC takes ``x0 = S_re >>> sh`` and
+``y0 = S_im >>> sh``. Its angle ``φ(c)`` gives the channel phase::
+
+   ψ(c) = (φ(c) - λ(c)) mod 2^16
+
+CORDIC
+------
+
+Both CORDICs are the same vectoring algorithm on 20-bit ``x`` and ``y`` and a
+16-bit angle ``z``. Pre-rotation: if ``x0 < 0`` then ``x = -x0``,
+``y = -y0``, ``z = 32768``, else ``x = x0``, ``y = y0``, ``z = 0``. Then for
+``i = 0 .. 13``::
+
+   if y >= 0:  x' = x + (y >>> i);  y' = y - (x >>> i);  z' = z + A[i]
+   else:       x' = x - (y >>> i);  y' = y + (x >>> i);  z' = z - A[i]
+
+with ``z`` modulo 2^16 and the angle table
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``
+(``round(atan(2^-i) * 2^16 / 2π)``). The result is the final ``z``. An input
+of (0, 0) gives the angle that these steps give, with no special case.
+
+Unwrap
+------
+
+Each channel has a 32-bit unwrapped phase ``P`` in the unwrap bank (five
+512x32 macros, macro ``c[11:9]``, word ``c[8:0]``). A high-water mark tracks
+the channels written since it was last cleared. The mark is cleared at the
+start of the first pulse after the datapath becomes active, and at the start
+of every pulse that loads a new configuration. Both clears act in order with
+the results, after the last result of the earlier pulse. When channel ``c``
+arrives with phase ``ψ``::
+
+   if the mark is set and c <= mark:   P = P + sext16(ψ - P[15:0])   (mod 2^32)
+   else:                               P = sext16(ψ), mark = c
+
+``P`` is written back and passed to the output queue. The written channels
+therefore always form one run from ``ceil(GAUGE/4)`` up to the mark, and a
+channel above the mark is never read.
+
+Output stream
+-------------
+
+Results leave on the phase stream (see :doc:`interface`). The queue holds at
+least eight results. A result that arrives while the queue is full is dropped
+and counted, and its unwrapped phase is still written. ``phase_last`` marks
+the last streamed channel of each pulse by these rules:
+
+* The newest queued result of the pulse that is still open is held back from
+  the output until a later result of the same pulse enters the queue, or the
+  pulse ends. A dropped result does not release it.
+* When the pulse ends, the held result is released with ``phase_last`` at 1.
+* A pulse of which no result entered the queue streams nothing and no
+  ``phase_last``.
+
+Configuration and commit
+------------------------
+
+The configuration set is ``GAUGE``, ``LASER_DELAY``, ``CHANNELS``, ``SHIFT``
+and the ``TAPS`` coefficients. Software writes it into the ``pclk``
+registers, which the datapath does not read, and then writes ``COMMIT``. One
+commit transfers the whole set into the active copy in ``clk``:
+
+* at the next pulse start while the datapath is active, so that every pulse
+  runs on one whole set,
+* at once when the datapath is not active, after the pipeline ahead of the
+  output queue has emptied.
+
+A load at a pulse start travels down the pipeline with the pulse-start
+sample. Each unit takes its new settings when that sample reaches it, so the
+previous pulse's tail finishes on the old settings. The commit completes
+(``STATUS.PENDING`` falls) once the last unit has taken the set. While a
+commit is pending, configuration writes complete at once with
+``apb_pslverr`` and no effect. A commit with an illegal set is refused (see
+:doc:`interface`).
+
+The datapath is active when ``CTRL.ENABLE`` is 1 and a configuration has been
+loaded since the last ``rst_n``. ``ENABLE`` is not part of the set and acts at
+once, through a synchronizer. When the datapath leaves the active state, the
+open pulse ends: its complete channels still in the pipeline are computed and
+streamed, the incomplete one is discarded, and the held result is released
+with ``phase_last``. A later activation waits for the next ``adc_pulse``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. ``test_mode`` bypasses both
+synchronizers.
+
+``rst_n`` alone resets the ``clk`` domain: the pipeline, the output queue
+(``phase_valid`` falls), the high-water mark, the counters, the through-bus
+valid flags and the loaded state, so that after ``rst_n`` the datapath stays
+idle until the next commit. The ADC bus and the through-bus are ignored
+during the reset. The ``pclk`` side learns of the reset through a
+synchronized flag that the ``clk`` side holds until ``pclk`` acknowledges it,
+so that a reset shorter than a ``pclk`` period is still seen. It then sets the
+sticky ``STATUS.CLK_RESET`` bit, drops a pending commit or snapshot, and
+answers accesses to registers that live in the ``clk`` domain with
+``apb_pslverr`` until the acknowledgement has completed.
+
+``presetn`` alone resets the bus interface and the commit and snapshot
+control, but not the configuration fields or ``ENABLE``, so the datapath runs
+on unchanged. A commit that was pending either loaded before the reset took
+effect or is dropped. After ``presetn`` the commit control shows the commit
+as pending, and refuses configuration writes, until a synchronized flush
+handshake confirms that the ``clk`` side holds no load request. The active
+copy is therefore always wholly old or wholly new.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``rst_n``, ``presetn``
+     - into own domain
+     - reset synchronizer
+   * - commit request, flush request, snapshot request
+     - ``pclk`` to ``clk``
+     - two-stage synchronizer, four-phase handshake
+   * - commit acknowledge, flush acknowledge, snapshot acknowledge
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer
+   * - ``ENABLE``
+     - ``pclk`` to ``clk``
+     - two-stage synchronizer of a level
+   * - ``clk`` reset flag and its acknowledge
+     - both ways
+     - two-stage synchronizer, four-phase handshake
+   * - configuration fields into the active copy
+     - ``pclk`` to ``clk``
+     - held stable while the commit is pending, loaded by the ``clk`` side
+   * - counter snapshot into the ``pclk`` copies
+     - ``clk`` to ``pclk``
+     - held stable until acknowledged, loaded by the ``pclk`` side
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``adc_capture``
+     - port registers for the ADC bus
+   * - ``config_sync``
+     - commit, flush, snapshot and reset-flag handshakes, enable
+       synchronizer, active copy, sample events, counters
+   * - ``apb_regs``
+     - APB3 slave and the ``pclk`` registers
+   * - ``laser_phase``
+     - CORDIC and unwrap on the reference tap
+   * - ``laser_delay``
+     - D1, laser phase ``LASER_DELAY`` samples back
+   * - ``pulse_compressor``
+     - polyphase matched filter, one bin per 8 samples
+   * - ``diff_phase``
+     - bin and channel sequencing, D2 (``bin_delay``) and D3
+       (``bin_laser_delay``), conjugate products, laser difference, CORDIC
+   * - ``phase_unwrap``
+     - unwrap bank and high-water mark
+   * - ``phase_stream``
+     - output queue and phase stream registers
+   * - ``thru_bus``
+     - two ``clk`` stages for the 129-bit through-bus
+   * - wrappers
+     - ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+
+The sample events leave ``config_sync`` in the cycle in which the captured
+sample is in ``adc_capture``'s registers: ``smp_valid`` (accepted sample),
+``smp_start`` (pulse start, with ``smp_valid``), ``smp_load`` (the start
+loads the active copy), ``smp_clear`` (the start clears the high-water mark)
+and ``smp_stop`` (a one-cycle event with no sample, when the datapath leaves
+the active state). The active copy changes at the clock edge that takes a
+loading start sample into the compressor window. ``copy_now`` is a one-cycle
+pulse, one cycle after a load outside a pulse start, on which every unit
+copies its fields from the active copy at once.
+
+The laser path carries the events down with each sample (``lp_*`` after the
+CORDIC and unwrap, ``ld_*`` after D1), and the compressor delivers one
+``bin_valid`` for each completed bin of an open pulse by the same rules, in
+fewer cycles. ``diff_phase`` counts bins on the laser path's events and takes
+the compressed bins from a four-entry queue in ``bin_delay``. It emits one
+channel slot (``ch_*``) for each computed channel, with ``ch_end`` on the
+slot of a pulse's last channel, and slots with no result for a pulse end
+(``ch_end``) or a mark clear (``ch_clear``) otherwise, all in event order.
+``phase_unwrap`` keeps that order into ``uw_*``, and ``phase_stream`` applies
+the queue rules above. Each unit reports ``busy`` while any stage holds a
+sample, bin, slot or event.
+
+Sizes and margins
+-----------------
+
+The sizes below are derived from the plan and replaced by measured figures
+as the implementation proceeds.
+
+* Channels: 2,560 channels of 32 samples span 81,920 samples, 1.09 ms at
+  75 MHz and 112 km at 10.9 m a bin.
+* Throughput: one channel every 32 accepted samples, so a channel result
+  every 32 cycles with ``adc_valid`` always 1. The unwrap bank sees one
+  read-modify-write a channel.
+* Compressor: ``TAPS/8`` CMACs, each four 10x4 multipliers; the window holds
+  ``TAPS - 7`` samples of 20 bits (1,140 flops at 64 taps).
+* Delay lines: D1 needs ``LASER_DELAY + 1`` words of 256, D2 and D3
+  ``GAUGE + 1`` words of 256.
+* Macro read timing: read data appear after the falling edge, so a capture
+  flop at the macro pins has half a period (6.67 ns) less the access time.
+  The macros have a typical Liberty view only, so figures that rest on them
+  carry a 10% derate and are estimates.
