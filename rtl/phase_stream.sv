@@ -106,7 +106,9 @@ module phase_stream (
   end
 
   // Queue bounds
+  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 4'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) held |-> occupancy != 0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -25,21 +25,21 @@ module phase_unwrap (
   logic [11:0] mark_channel;
   logic        ch_known;
 
-  // issue stage: read request to the bank
+  // issue stage
   logic        issue_valid;
   logic        issue_end;
   logic        issue_known;
   logic [11:0] issue_channel;
   logic [15:0] issue_psi;
 
-  // access stage: macro reading
+  // access stage
   logic        access_valid;
   logic        access_end;
   logic        access_known;
   logic [11:0] access_channel;
   logic [15:0] access_psi;
 
-  // fetch stage: read data at the wrapper outputs
+  // fetch stage
   logic        fetch_valid;
   logic        fetch_end;
   logic        fetch_known;
@@ -47,7 +47,7 @@ module phase_unwrap (
   logic [15:0] fetch_psi;
   logic [31:0] fetch_stored;
 
-  // step stage: stored phase and wrapped step
+  // step stage
   logic        step_valid;
   logic        step_end;
   logic [11:0] step_channel;
@@ -159,7 +159,9 @@ module phase_unwrap (
               | step_valid | step_end | uw_valid | uw_end;
 
   // Slot rules
+  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) ch_clear |-> !ch_valid);
   assert property (@(posedge clk) disable iff (!rst_n) uw_valid |-> !(issue_valid && issue_known));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
