@@ -90,6 +90,8 @@ module laser_delay (
   // Port clash
   // The delay is never 0 while samples flow, so the two ports never meet on
   // one word.
+  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) lp_valid |-> delay_used != 8'd0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
