@@ -23,7 +23,7 @@ module cordic_vector #(
     16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
   };
 
-  // Stage registers, stage 0 is the pre-rotation
+  // Stage registers
   logic signed [19:0] x [STEPS-1];
   logic signed [19:0] y [STEPS];
   logic               half_turn;
