@@ -52,12 +52,14 @@ module bin_delay (
   assign head_data = entry[read_ptr];
   assign busy = count != 3'd0;
 
-  // Queue bounds
+  // Queue bounds and port use
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count < 3'(DEPTH))
     else $error("bin queue overflow");
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> count != 3'd0)
     else $error("bin queue popped while empty");
+  assert property (@(posedge clk) disable iff (!rst_n) !(mem_write && mem_read))
+    else $error("delay line read and written in one cycle");
   /* verilator lint_on SYNCASYNCNET */
 
   /* verilator lint_off PINCONNECTEMPTY */

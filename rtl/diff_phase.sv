@@ -172,8 +172,8 @@ module diff_phase (
   end
 
   // Read the partners, then write the bin
-  // Both delay lines share one request, so the read goes out in the cycle
-  // after the bin completes and the write one cycle later.
+  // D2 and D3 share one request. The read goes out in the cycle after the bin
+  // completes and the write one cycle later, so no macro sees both at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_next <= 1'b0;
@@ -250,7 +250,9 @@ module diff_phase (
 
   // Select the product terms
   // The partner words are valid from stage 3 on, and the four real products
-  // of a bin (yi*gi, yq*gq, yq*gi, yi*gq) enter in stages 3 to 6.
+  // of a bin (yi*gi, yq*gq, yq*gi, yi*gq) enter in stages 3 to 6. Bins
+  // complete at least eight cycles apart, so the bin stage and the partner
+  // words hold until the last product has been taken.
   assign mul_a = (compute_stage[4] || compute_stage[5]) ? bin_y[15:0] : bin_y[31:16];
   assign mul_g = (compute_stage[3] || compute_stage[5]) ? partner_y[31:16] : partner_y[15:0];
 
@@ -295,6 +297,8 @@ module diff_phase (
     end
   end
 
+  // Take lambda and the channel with the shift, because the next bin can
+  // change the laser sum from stage 11 on.
   always_ff @(posedge clk) begin
     if (slot_stage[10][0]) begin
       norm_shift <= shift_needed;
