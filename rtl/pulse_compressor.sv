@@ -21,6 +21,7 @@ module pulse_compressor #(
   output logic              busy
 );
 
+  // Size the adder tree
   function automatic int ceil_log2(int value);
     int bits;
     bits = 0;
@@ -51,6 +52,7 @@ module pulse_compressor #(
   localparam int CMACS     = TAPS / 8;
   localparam int WINDOW    = TAPS - 7;
   localparam int PRODUCT_W = 14;
+  // Eight terms of up to 8,192 reach 65,536, one past the 17-bit range
   localparam int ACC_W     = 18;
   localparam int LEVELS    = tree_levels(CMACS);
   localparam int SUM_W     = ACC_W + ceil_log2(CMACS);
