@@ -1,0 +1,83 @@
+# Polaris-DAS synthesis
+
+
+set out_dir [lindex $argv 0]
+set taps [lindex $argv 1]
+file mkdir $out_dir
+
+set threads 4
+if {[info exists env(THREADS)]} { set threads $env(THREADS) }
+set_thread_count $threads
+
+# Read the RTL list
+set handle [open design.json]
+set design [read $handle]
+close $handle
+regexp {"top"\s*:\s*"([^"]+)"} $design -> top
+regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
+set rtl_files [regexp -all -inline {[^"\s,]+\.s?v} $file_list]
+
+# Stand in for units that have not landed yet
+set sources {}
+foreach source $rtl_files {
+  set name [file tail $source]
+  if {![file exists $source] && [info exists env(STANDIN)] && [file exists $env(STANDIN)/$name]} {
+    set source $env(STANDIN)/$name
+    puts "synth: stand-in $source"
+  }
+  lappend sources $source
+}
+
+# Read libraries, slow cells first since the first library sets the units
+set cells_lib $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+read_liberty $cells_lib
+foreach sram $srams {
+  read_liberty $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+}
+
+set platform $env(FLOW_HOME)/platforms/sky130hd
+read_lef -tech $platform/lef/sky130_fd_sc_hd.tlef
+read_lef -library $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach sram $srams {
+  read_lef -library $sram_dir/lef/$sram.lef
+}
+
+# Read the RTL
+set parameters {}
+if {$taps ne ""} {
+  set parameters [list -parameter TAPS=$taps]
+}
+read_rtl -top $top {*}$parameters {*}$sources
+
+# Keep every register under its source name so that the checks can pair them
+set_register_policy keep
+set_keep_registers
+
+# Keep outputs registered as written and drive constants from tie cells
+set_design_rules -same_polarity
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
+
+# Constrain
+read_sdc -read_dir /opt/signoff $env(SDC)
+
+# Synthesize, with the stages for the equivalence check
+if {$taps eq ""} {
+  synthesize -stages $out_dir/stages
+} else {
+  synthesize
+}
+
+# Report
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 10 -format end > $out_dir/paths.rpt
+report_results
+
+# Write the netlist and the reference
+if {$taps eq ""} {
+  write_netlist -flat $out_dir/$top.v
+  write_reference -findings $out_dir/reference.findings $out_dir/reference.v
+}

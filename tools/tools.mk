@@ -1,0 +1,25 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis: output folder, optional TAPS
+SYNTH = gatesyn tools/synth.tcl $(1) $(2)
+
+# Lint: top, trusted models, sources
+LINT = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)
+
+# Simulator: bench top, sources and plusargs
+SIM = poppy sim --threads $(THREADS) --seed 1 --top $(1) $(2)
+
+# Place and route
+PNR = laypnr -no_splash -threads $(THREADS) -exit
+
+# Equivalence: name, netlist, synthesis stages, optional "scan"
+EQCHECK = tools/eqcheck.sh
+EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
+
+# Sign-off
+SIGNOFF = signoff
+
+# Pictures
+PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit

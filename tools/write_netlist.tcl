@@ -1,0 +1,4 @@
+# Netlist of a saved stage
+
+read_db $::env(DB)
+write_verilog $::env(OUT)
