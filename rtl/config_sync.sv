@@ -120,9 +120,9 @@ module config_sync #(
     .q     (was_reset_s)
   );
 
-  // Commit control. Reset starts in DRAIN, so the clk side is flushed of any
-  // request that was in flight when presetn hit. A clk reset seen during the
-  // release of a flush goes back to DRAIN, because only flush clears it.
+  // Commit control. Start in DRAIN after presetn to clear any request that
+  // was in flight. A clk reset seen while a flush is released goes back to
+  // DRAIN, because only a flush clears the reset flag.
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       commit_state <= COMMIT_DRAIN;
