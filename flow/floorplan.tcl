@@ -1,0 +1,259 @@
+# Polaris-DAS floorplan
+
+set stage_input netlist
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.46
+set row_height 2.72
+
+# Size the core
+# Each flop is counted at the area of its scan twin, since the twins are
+# swapped in before placement. Taps follow the platform rule of one
+# tapvpwrvgnd_1 every 14 um of row, staggered, about 1.6% of the free core.
+set utilization 0.46
+set aspect 1.7
+set tap_share 0.016
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[regsub {^sky130_fd_sc_hd__(e?df)} $name {sky130_fd_sc_hd__s\1} twin_name]} {
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+      incr flops
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+puts "floorplan: standard cells [format %.0f $cell_area] um2 with $flops flops at scan size"
+puts "floorplan: macros [format %.0f $macro_area] um2"
+puts "floorplan: core = (cells + macros x (1 - $tap_share)) / ($utilization - $tap_share) = [format %.0f $core_area] um2"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um after snapping to sites and rows"
+
+# Make the die and rows
+set margin_x [expr {12 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/make_tracks.tcl
+set_layers
+
+# Find the macros
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+set small sky130_sram_1kbyte_1rw1r_32x256_8
+set large sky130_sram_2kbyte_1rw1r_32x512_8
+set macro(D1) [find_macro $small {^u_laser_delay\W}]
+set macro(D2) [find_macro $small {u_bin_delay\W}]
+set macro(D3) [find_macro $small {u_bin_laser_delay\W}]
+foreach bank {0 1 2 3 4} {
+  set macro(U$bank) [find_macro $large "g_bank\\W*${bank}\\W"]
+}
+
+# Lay out the macro rows
+# Every x and y below is a core coordinate. Port 0 has its data pins on the
+# south edge and its address and control pins on the west edge. The north
+# row stays upright and the south row is mirrored, so that the data edges
+# face the middle band. D2, D3 and U1 are also mirrored in x so that their
+# side pins face a channel, and U3 turns its side pins to the open east part.
+set small_width 479.78
+set small_height 397.5
+set large_width 683.1
+set large_height 416.54
+set centre [expr {$site_width * round($core_width / 2.0 / $site_width)}]
+set corridor_width 200.0
+set corridor_west [expr {$centre - $corridor_width / 2.0}]
+set corridor_east [expr {$centre + $corridor_width / 2.0}]
+set band_south $large_height
+set band_north [expr {$core_height - $large_height}]
+set band_middle [expr {($band_south + $band_north) / 2.0}]
+set side_channel 120.0
+
+set layout [list \
+  D3 0                                            [expr {$core_height - $small_height}] MY \
+  U0 [expr {$corridor_west - $large_width}]       [expr {$core_height - $large_height}] R0 \
+  U1 $corridor_east                               [expr {$core_height - $large_height}] MY \
+  D2 0                                            0                                     R180 \
+  U2 [expr {$corridor_west - $large_width}]       0                                     MX \
+  U3 $corridor_east                               0                                     R180 \
+  D1 $side_channel                                [expr {$band_middle - $small_height / 2.0}] R0 \
+  U4 [expr {$core_width - $side_channel - $large_width}] [expr {$band_middle - $large_height / 2.0}] R0 \
+]
+
+# Place the macros on the site grid
+foreach {label x y orientation} $layout {
+  set x [expr {$margin_x + $site_width * round($x / $site_width)}]
+  set y [expr {$margin_y + 0.01 * round($y / 0.01)}]
+  place_macro -macro_name [$macro($label) getName] -location [list $x $y] -orientation $orientation -exact
+  $macro($label) setPlacementStatus FIRM
+  puts "floorplan: $label [$macro($label) getName] at [format {%.2f %.2f} $x $y] $orientation"
+}
+
+# Keep rows clear around the macros
+set halo 15.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Reserve the through-bus corridor
+# Stage 1 sits at the entry pins and stage 2 on the north side of the middle
+# band. The rest of the corridor carries a soft blockage, so that the
+# placer keeps other logic out but repair buffers may still land there.
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+proc add_region {name type boxes members_pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $members_pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "floorplan: region $name holds $count cells"
+  return $count
+}
+set x1 [expr {$margin_x + $corridor_west}]
+set x2 [expr {$margin_x + $corridor_east}]
+set stage2_depth 300.0
+set entry_box [list $x1 $margin_y $x2 [expr {$margin_y + $band_south}]]
+set exit_box [list $x1 [expr {$margin_y + $band_north - $stage2_depth}] $x2 [expr {$margin_y + $band_north}]]
+add_region thru_entry EXCLUSIVE [list $entry_box] {^u_thru_bus\W+stage1_}
+add_region thru_exit EXCLUSIVE [list $exit_box] {^u_thru_bus\W+stage2_}
+foreach {y1 y2} [list [lindex $entry_box 3] [lindex $exit_box 1] [lindex $exit_box 3] [expr {$margin_y + $core_height}]] {
+  set blockage [odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
+  $blockage setSoft
+}
+
+# Keep the compressor west of the corridor
+add_region compressor INCLUSIVE [list [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]] {^u_pulse_compressor\W}
+
+# Pin orders
+# Each list runs west to east on the north and south edges and south to
+# north on the west and east edges.
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set adc_pins [concat adc_valid adc_pulse [bus adc_sig_i 10] [bus adc_sig_q 10] [bus adc_ref_i 10] [bus adc_ref_q 10]]
+set phase_pins [concat phase_ready phase_valid phase_last [bus phase_channel 12] [bus phase_data 32]]
+set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
+  [bus apb_prdata 32] apb_pready apb_pslverr]
+set scan_pins [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+set clock_pins {rst_n clk}
+set entry_pins [concat thru_in_valid [bus thru_in_data 128]]
+set exit_pins [concat thru_out_valid [bus thru_out_data 128]]
+
+# Spread a list of pins over a stretch of one edge, on tracks
+proc place_edge {pins edge from to} {
+  global die_width die_height
+  set count [llength $pins]
+  set step [expr {($to - $from) / double($count)}]
+  if {$edge in {north south}} {
+    set layer met2
+    set pitch 0.46
+    set offset 0.23
+  } else {
+    set layer met3
+    set pitch 0.68
+    set offset 0.34
+  }
+  set index 0
+  foreach pin $pins {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
+    switch $edge {
+      south { set location [list $along 0] }
+      north { set location [list $along $die_height] }
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_width $along] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts "floorplan: $count pins on the $edge edge from [format %.1f $from] to [format %.1f $to] um"
+}
+
+# Place the pins
+# The ADC bus enters the middle band between D2 and D3, and the phase
+# stream leaves beside U4. The APB and scan pins use the gap between D2 and
+# U2, and clk and rst_n sit just west of the through-bus entry.
+set gap_west [expr {$margin_x + $small_width + $halo}]
+set gap_east [expr {$margin_x + $corridor_west - $large_width - $halo}]
+set entry_west [expr {$x1 + 10.0}]
+set entry_east [expr {$x2 - 10.0}]
+set middle_y [expr {$margin_y + $band_middle}]
+place_edge $adc_pins west [expr {$middle_y - 100.0}] [expr {$middle_y + 100.0}]
+place_edge $phase_pins east [expr {$middle_y - 120.0}] [expr {$middle_y + 120.0}]
+place_edge [concat $apb_pins $scan_pins] south $gap_west $gap_east
+place_edge $clock_pins south $x1 $entry_west
+place_edge $entry_pins south $entry_west $entry_east
+place_edge $exit_pins north $entry_west $entry_east
+
+# Insert taps by the platform rule
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+
+# Report the utilization
+set tap_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr taps
+  }
+}
+set achieved [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: $taps taps, [format %.0f $tap_area] um2, [format %.2f [expr {100.0 * $tap_area / ($core_width * $core_height - $macro_area)}]]% of the free core"
+puts "floorplan: utilization [format %.2f [expr {100.0 * $achieved}]]% (cells at scan size, taps and macros over the core)"
+
+# Build the power grid
+source [file dirname [info script]]/pdn.tcl
+
+# Save the floorplan
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

@@ -1,0 +1,158 @@
+# Polaris-DAS power grid
+
+# Build the core grid
+# The straps stop at met4, the top supply layer of the block. The chip's met5
+# straps cross them from above and feed the block at those crossings.
+set strap_pitch 54.4
+set strap_width 1.6
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins met4
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset 13.6 -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+add_pdn_connect -grid core -layers {met1 met4}
+pdngen
+
+# Reach the macro rings at their edges
+# Each SRAM has a met3 and met4 ring, VSS outside (1.36 um in from the edge)
+# and VDD inside (4.76 um in), in every orientation. Its LEF fences the ring
+# with a thin obstruction on every side, and met5 is not allowed in this
+# block, so each met4 column of the ring is carried out across the edge
+# into the channel. There it lands on a met3 bar that crosses the core straps
+# just beyond the halo. An extension that would touch a core strap of the
+# other net is left out.
+set tech [[ord::get_db] getTech]
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer met4]
+set via34 [$tech findVia M3M4_PR]
+set ring_width 1.74
+set bar_width 1.6
+set clearance 0.5
+set depth(VSS) 2.5
+set depth(VDD) 5.9
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+# Collect the core straps
+set core_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $met4} {
+        lappend core_straps [list $net_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+# Drop a 3 x 3 array of via3 cuts
+proc add_cuts {swire x y} {
+  global via34
+  foreach dx {-0.4 0 0.4} {
+    foreach dy {-0.4 0 0.4} {
+      odb::dbSBox_create $swire $via34 [expr {$x + [um $dx]}] [expr {$y + [um $dy]}] STRIPE
+    }
+  }
+}
+
+set core_top [expr {[[$block getCoreArea] yMax]}]
+set core_bottom [expr {[[$block getCoreArea] yMin]}]
+set unhooked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  set columns [list \
+    VSS [expr {$left + [um 1.36]}] \
+    VDD [expr {$left + [um 4.76]}] \
+    VDD [expr {$right - [um 6.5]}] \
+    VSS [expr {$right - [um 3.1]}]]
+  set sides {}
+  if {[$box yMax] < $core_top} {
+    lappend sides north
+  }
+  if {[$box yMin] > $core_bottom} {
+    lappend sides south
+  }
+  set hooks(VDD) 0
+  set hooks(VSS) 0
+  foreach side $sides {
+    if {$side eq "north"} {
+      set edge [$box yMax]
+      set sign 1
+    } else {
+      set edge [$box yMin]
+      set sign -1
+    }
+
+    # Place one bar per net beyond the halo
+    set bar_centre(VSS) [expr {$edge + $sign * [um [expr {$halo + 2.0}]]}]
+    set bar_centre(VDD) [expr {$edge + $sign * [um [expr {$halo + 5.0}]]}]
+    foreach net_name {VDD VSS} {
+      set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+      set wire($net_name) $swire
+      set y1 [expr {$bar_centre($net_name) - [um [expr {$bar_width / 2.0}]]}]
+      set y2 [expr {$bar_centre($net_name) + [um [expr {$bar_width / 2.0}]]}]
+      odb::dbSBox_create $swire $met3 [expr {$left + [um 1.36]}] $y1 [expr {$right - [um 1.36]}] $y2 STRIPE
+
+      # Join the bar to every core strap of its net that it crosses
+      foreach strap $core_straps {
+        lassign $strap strap_net x1 sy1 x2 sy2
+        if {$strap_net eq $net_name && $x1 >= $left && $x2 <= $right && $sy1 <= $y1 && $sy2 >= $y2} {
+          add_cuts $swire [expr {($x1 + $x2) / 2}] $bar_centre($net_name)
+        }
+      }
+    }
+
+    # Carry each ring column out to its bar
+    foreach {net_name x} $columns {
+      set x2 [expr {$x + [um $ring_width]}]
+      set inner [expr {$edge - $sign * [um $depth($net_name)]}]
+      set outer [expr {$bar_centre($net_name) + $sign * [um [expr {$bar_width / 2.0}]]}]
+      set y1 [expr {min($inner, $outer)}]
+      set y2 [expr {max($inner, $outer)}]
+      set blocked 0
+      foreach strap $core_straps {
+        lassign $strap strap_net sx1 sy1 sx2 sy2
+        if {$strap_net ne $net_name && $sx1 < $x2 + [um $clearance] && $sx2 > $x - [um $clearance] && $sy1 < $y2 && $sy2 > $y1} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      odb::dbSBox_create $wire($net_name) $met4 $x $y1 $x2 $y2 STRIPE
+      add_cuts $wire($net_name) [expr {($x + $x2) / 2}] $bar_centre($net_name)
+      incr hooks($net_name)
+    }
+  }
+  puts "pdn: [$inst getName] reached by $hooks(VDD) VDD and $hooks(VSS) VSS columns on [join $sides { and }]"
+  if {$hooks(VDD) == 0 || $hooks(VSS) == 0} {
+    lappend unhooked [$inst getName]
+  }
+}
+if {[llength $unhooked] > 0} {
+  error "pdn: no supply hook-up for [join $unhooked {, }]"
+}
+
+# List the chip's feed points
+# The chip's met5 straps run west to east at a 150 um pitch. Each crossing
+# with a block met4 strap is a feed point for the drop analysis.
+set feed_file [open $build/feed_points.txt w]
+set die_top [[$block getDieArea] yMax]
+set feeds 0
+foreach strap $core_straps {
+  lassign $strap net_name x1 y1 x2 y2
+  for {set y [um 75.0]} {$y < $die_top} {incr y [um 150.0]} {
+    if {$y > $y1 + [um 0.8] && $y < $y2 - [um 0.8]} {
+      puts $feed_file [format "%s met4 %.3f %.3f" $net_name [expr {($x1 + $x2) / 2.0 / [$block getDefUnits]}] [expr {$y / double([$block getDefUnits])}]]
+      incr feeds
+    }
+  }
+}
+close $feed_file
+puts "pdn: $feeds feed points written to $build/feed_points.txt"
