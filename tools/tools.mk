@@ -1,6 +1,7 @@
 # Tool commands
 
 THREADS ?= 4
+TOOLS = gatesyn laypnr poppy eqcheck signoff openroad
 
 # Synthesis: output folder, optional TAPS
 SYNTH = gatesyn tools/synth.tcl $(1) $(2)
