@@ -1,0 +1,184 @@
+# Polaris-DAS build
+
+include tools/tools.mk
+
+DESIGN := polaris_das
+BUILD := build/$(DESIGN)
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+SDC := constraints/func.sdc
+CONFIG := signoff/$(DESIGN).toml
+export BUILD NETLIST SDC THREADS
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all tools lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
+        check-floorplan check-floorplan-case image cts route finish signoff ci clean FORCE
+
+all: place
+
+# Design description
+json = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+TOP := $(call json,["top"])
+RTL := $(call json,["files"])
+BENCH_TOP := $(call json,["bench"]["top"])
+BENCH_FILES := $(call json,["bench"]["files"])
+PERIOD := $(call json,["clocks"][0]["period_ns"])
+MODELS := $(wildcard tb/cells/*.v tb/macros/*.v)
+
+# Content keys
+# A stage depends on its key, which holds the hash of the stage's inputs and is
+# rewritten only when that hash changes, so stages rerun on content, not dates.
+define update_key
+@mkdir -p $(KEYS)
+@sha256sum $(1) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $(notdir $@) changed"; fi
+endef
+
+# Tools on the path
+tools:
+	@for tool in $(TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool not found"; exit 1; }; \
+	done
+	@echo "tools: all found"
+
+# Lint
+lint:
+	@echo "lint: $(TOP)"
+	$(call LINT,$(TOP),$(MODELS),$(RTL))
+
+# Simulation, one run for each plusargs entry
+sim:
+	@mkdir -p $(LOGS)/sim
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  echo "sim: $$name"; \
+	  if $(call SIM,$(BENCH_TOP),$(RTL) $(MODELS) $(BENCH_FILES) $$run +period_ns=$(PERIOD)) > $(LOGS)/sim/$$name.log 2>&1 \
+	     && grep -q '^BENCH PASS' $(LOGS)/sim/$$name.log && ! grep -q 'BENCH FAIL' $(LOGS)/sim/$$name.log; then \
+	    echo "sim: $$name passed"; \
+	  else \
+	    tail -20 $(LOGS)/sim/$$name.log; echo "sim: $$name FAILED"; failed=1; \
+	  fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$failed
+
+# Synthesis
+synth: $(NETLIST)
+
+$(KEYS)/synth.key: FORCE
+	$(call update_key,design.json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(NETLIST): $(KEYS)/synth.key
+	@echo "synth: $(TOP)"
+	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	@$(call SYNTH,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@cat $(BUILD)/synth/results.rpt
+
+# Cell counts over the compressor sizes, for choosing TAPS
+TAPS_SWEEP := 48 56 64 72 80
+
+taps:
+	@for taps in $(TAPS_SWEEP); do \
+	  mkdir -p $(BUILD)/taps/$$taps; \
+	  $(call SYNTH,$(BUILD)/taps/$$taps,$$taps) > $(BUILD)/taps/$$taps/synth.log 2>&1 || { tail -20 $(BUILD)/taps/$$taps/synth.log; exit 1; }; \
+	  printf 'taps: TAPS %s, %s cells, %s um2\n' $$taps \
+	    $$(awk '$$1 == "cells" { print $$2 }' $(BUILD)/taps/$$taps/results.rpt) \
+	    $$(awk '$$1 == "area" { print $$2 }' $(BUILD)/taps/$$taps/results.rpt); \
+	done
+
+# Layout stages: name, script, inputs besides the previous stage
+define stage
+$(KEYS)/$(1).key: $(3) FORCE
+	$$(call update_key,$(3) $(SDC) flow/setup.tcl $(2) tools/tools.mk)
+
+$(BUILD)/$(1).odb: $(KEYS)/$(1).key
+	@echo "$(1): $(2)"
+	@mkdir -p $(LOGS)
+	@$(PNR) $(firstword $(2)) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@test -s $(BUILD)/$(1).def
+	@echo "$(1): done"
+
+$(BUILD)/$(1).def: $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
+$(eval $(call stage,2_place,flow/place.tcl $(wildcard flow/scan.tcl),$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_cts,flow/cts.tcl,$(BUILD)/2_place.odb))
+$(eval $(call stage,4_route,flow/route.tcl,$(BUILD)/3_cts.odb))
+$(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/4_route.odb))
+
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+finish: $(BUILD)/6_final.odb
+
+# Constraints and taps on the placed design
+early: $(BUILD)/2_place.def
+	@echo "early: $(BUILD)/2_place.def"
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/2_place.def
+
+# Equivalence of the synthesized and the last stage's netlists with the RTL
+LAST_STAGE := 2_place
+
+eqcheck: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(BUILD)/eqcheck/synth.pass
+eqcheck-place: $(BUILD)/eqcheck/$(LAST_STAGE).pass
+
+$(KEYS)/eqcheck-synth.key: $(NETLIST) FORCE
+	$(call update_key,design.json $(RTL) $(NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in)
+
+$(BUILD)/eqcheck/synth.pass: $(KEYS)/eqcheck-synth.key
+	@mkdir -p $(@D)
+	$(EQCHECK) synth $(NETLIST) $(BUILD)/synth/stages
+	@touch $@
+
+$(BUILD)/$(LAST_STAGE).v: $(BUILD)/$(LAST_STAGE).odb
+	@echo "netlist: $@"
+	@DB=$< OUT=$@ $(EQCHECK_NETLIST) > $(LOGS)/$(LAST_STAGE)_netlist.log 2>&1 || { tail -20 $(LOGS)/$(LAST_STAGE)_netlist.log; exit 1; }
+
+$(KEYS)/eqcheck-place.key: $(BUILD)/$(LAST_STAGE).v $(NETLIST) FORCE
+	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in)
+
+$(BUILD)/eqcheck/$(LAST_STAGE).pass: $(KEYS)/eqcheck-place.key
+	@mkdir -p $(@D)
+	$(EQCHECK) $(LAST_STAGE) $(BUILD)/$(LAST_STAGE).v $(BUILD)/synth/stages scan
+	@touch $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/2_place.odb
+	@echo "check-floorplan: $(BUILD)/2_place.def"
+	$(PNR) scripts/check_floorplan.tcl
+
+# Layout picture
+image: $(BUILD)/2_place.def
+	DEF=$(BUILD)/2_place.def IMAGE=$(BUILD)/2_place.png $(PICTURE) flow/image.tcl
+
+# Whole sign-off on the finished layout
+signoff: $(BUILD)/6_final.odb $(NETLIST)
+	$(SIGNOFF) run $(CONFIG)
+
+# Continuous integration
+ci: tools
+	@echo "ci: lock, design and bench"
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	@echo "ci: flow through placement"
+	$(MAKE) --no-print-directory place
+	@echo "ci: equivalence"
+	$(MAKE) --no-print-directory eqcheck
+	@echo "ci: early sign-off"
+	$(MAKE) --no-print-directory early
+	@echo "ci: floorplan check"
+	$(MAKE) --no-print-directory check-floorplan
+	@echo "ci: passed"
+
+clean:
+	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
+
+FORCE:
