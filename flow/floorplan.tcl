@@ -121,12 +121,13 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Reserve the through-bus corridor
 # Stage 1 sits at the entry pins and stage 2 on the north side of the middle
-# band. The rest of the corridor carries a soft blockage, so that the
-# placer keeps other logic out but repair buffers may still land there.
+# band. The rest of the corridor is blocked outright, because the placer
+# spread cells into a soft blockage and legalization then pulled a carry
+# chain of the compressor 250 um apart.
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
-proc add_region {name type boxes members_pattern} {
+proc add_region {name type boxes members} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
@@ -135,30 +136,88 @@ proc add_region {name type boxes members_pattern} {
     odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
   }
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp $members_pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: region $name holds [llength $members] cells"
+}
+
+proc insts_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
     }
   }
-  puts "floorplan: region $name holds $count cells"
-  return $count
+  return $found
+}
+
+# Add the logic that feeds only these cells
+# Only registers keep their unit's name in the flat netlist, so a gate joins
+# the unit once every load of its outputs belongs to it.
+proc with_private_logic {members} {
+  set block [ord::get_db_block]
+  foreach inst $members {
+    set owned([$inst getName]) 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![info exists owned([$inst getName])] && [$master getType] eq "CORE" && ![$master isSequential]} {
+      lappend candidates $inst
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set remaining {}
+    foreach inst $candidates {
+      set private 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set private 0
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {![info exists owned([[$load getInst] getName])]} {
+              set private 0
+              break
+            }
+          }
+        }
+      }
+      if {$private && $loads > 0} {
+        set owned([$inst getName]) 1
+        lappend members $inst
+        set grown 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set candidates $remaining
+  }
+  return $members
 }
 set x1 [expr {$margin_x + $corridor_west}]
 set x2 [expr {$margin_x + $corridor_east}]
 set stage2_depth 300.0
 set entry_box [list $x1 $margin_y $x2 [expr {$margin_y + $band_south}]]
 set exit_box [list $x1 [expr {$margin_y + $band_north - $stage2_depth}] $x2 [expr {$margin_y + $band_north}]]
-add_region thru_entry EXCLUSIVE [list $entry_box] {^u_thru_bus\W+stage1_}
-add_region thru_exit EXCLUSIVE [list $exit_box] {^u_thru_bus\W+stage2_}
+add_region thru_entry EXCLUSIVE [list $entry_box] [insts_named {^u_thru_bus\W+stage1_}]
+add_region thru_exit EXCLUSIVE [list $exit_box] [insts_named {^u_thru_bus\W+stage2_}]
 foreach {y1 y2} [list [lindex $entry_box 3] [lindex $exit_box 1] [lindex $exit_box 3] [expr {$margin_y + $core_height}]] {
-  set blockage [odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
-  $blockage setSoft
+  odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
 }
 
 # Keep the compressor west of the corridor
-add_region compressor INCLUSIVE [list [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]] {^u_pulse_compressor\W}
+set compressor_box [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]
+add_region compressor INCLUSIVE [list $compressor_box] [with_private_logic [insts_named {^u_pulse_compressor\W}]]
 
 # Pin orders
 # Each list runs west to east on the north and south edges and south to
@@ -227,6 +286,24 @@ place_edge $exit_pins north $entry_west $entry_east
 
 # Insert taps by the platform rule
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
+
+# Remove the taps in the blocked corridor
+# tapcell fills every row, but no other cell can stand there.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "floorplan: $removed taps removed from the blocked corridor"
 
 # Connect every supply pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power

@@ -49,8 +49,11 @@ if {$stage_input eq "netlist"} {
 }
 
 # Constraints
+# Keep what the reader says, so that a stage can refuse constraints that
+# match nothing.
 set ::clock_tree_built 0
-read_sdc $::env(SDC)
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+set sdc_misses [regexp -all -line {not found|does nothing} $sdc_messages]
 
 # Derates
 set_timing_derate -early 0.95
