@@ -1,7 +1,7 @@
 // Polaris-DAS demodulator
 
 module polaris_das #(
-  parameter int TAPS = 64
+  parameter int TAPS = 80
 ) (
   input  logic         clk,
   input  logic         rst_n,
