@@ -44,8 +44,8 @@ puts "floorplan: core = (cells + macros x (1 - $tap_share)) / ($utilization - $t
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um after snapping to sites and rows"
 
 # Make the die and rows
-set margin_x [expr {12 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+set margin_x [expr {24 * $site_width}]
+set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site unithd \
@@ -204,16 +204,64 @@ proc with_private_logic {members} {
   }
   return $members
 }
+proc on_rows {y direction} {
+  global margin_y row_height
+  set rows [expr {($y - $margin_y) / $row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {$margin_y + $row_height * $rows}]
+}
 set x1 [expr {$margin_x + $corridor_west}]
 set x2 [expr {$margin_x + $corridor_east}]
 set stage2_depth 300.0
-set entry_box [list $x1 $margin_y $x2 [expr {$margin_y + $band_south}]]
-set exit_box [list $x1 [expr {$margin_y + $band_north - $stage2_depth}] $x2 [expr {$margin_y + $band_north}]]
+set entry_box [list $x1 $margin_y $x2 [on_rows [expr {$margin_y + $band_south}] down]]
+set exit_box [list $x1 [on_rows [expr {$margin_y + $band_north - $stage2_depth}] up] $x2 [on_rows [expr {$margin_y + $band_north}] down]]
 add_region thru_entry EXCLUSIVE [list $entry_box] [insts_named {^u_thru_bus\W+stage1_}]
 add_region thru_exit EXCLUSIVE [list $exit_box] [insts_named {^u_thru_bus\W+stage2_}]
 foreach {y1 y2} [list [lindex $entry_box 3] [lindex $exit_box 1] [lindex $exit_box 3] [expr {$margin_y + $core_height}]] {
   odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
 }
+
+# Cut the rows under the blocked corridor
+# Rows left there would get taps that nothing needs, and sign-off counts a
+# row without a tap in reach as a fault.
+set cuts 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax] && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]} {
+      set blocked 1
+      set cut_west [$area xMin]
+      set cut_east [$area xMax]
+    }
+  }
+  if {!$blocked} {
+    continue
+  }
+  if {[$box xMin] >= $cut_west && [$box xMax] <= $cut_east} {
+    odb::dbRow_destroy $row
+    incr cuts
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set west_sites [expr {($cut_west - [$box xMin]) / $step}]
+  set east_start [expr {[$box xMin] + $step * int(ceil(double($cut_east - [$box xMin]) / $step))}]
+  set east_sites [expr {([$box xMax] - $east_start) / $step}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $west_sites $step
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start [lindex $origin 1] $orient HORIZONTAL $east_sites $step
+  }
+  incr cuts
+}
+puts "floorplan: $cuts rows cut at the blocked corridor"
 
 # Keep the compressor west of the corridor
 set compressor_box [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]
@@ -286,24 +334,6 @@ place_edge $exit_pins north $entry_west $entry_east
 
 # Insert taps by the platform rule
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
-
-# Remove the taps in the blocked corridor
-# tapcell fills every row, but no other cell can stand there.
-set removed 0
-foreach blockage [$block getBlockages] {
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
-puts "floorplan: $removed taps removed from the blocked corridor"
 
 # Connect every supply pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
