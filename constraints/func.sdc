@@ -53,16 +53,6 @@ set_input_delay {*}$outside -min 0.0 [get_ports thru_in_*]
 set_output_delay {*}$outside -max 5.3 [get_ports thru_out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports thru_out_*]
 
-# clk: scan chains 0 to 6
-# The scan ports carry data only in shift, so they keep the tester's 10 ns here,
-# which times the chain ends with no exception.
-set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$outside -max 10.0 $clk_scan_in
-set_input_delay {*}$outside -min 0.0 $clk_scan_in
-set_output_delay {*}$outside -max 10.0 $clk_scan_out
-set_output_delay {*}$outside -min 0.0 $clk_scan_out
-
 # pclk: APB
 set outside [at_mean_arrival pclk]
 
@@ -73,11 +63,12 @@ set_input_delay {*}$outside -min 0.0 $apb_inputs
 set_output_delay {*}$outside -max 8.0 $apb_outputs
 set_output_delay {*}$outside -min 0.0 $apb_outputs
 
-# pclk: scan chain 7
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
+# Scan chains
+# The scan ports carry data only in shift and have no budget in this mode, so
+# bound them to the tester's 10 ns to keep the chain ends timed.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+# Bound the chain outputs alike, since nothing outside reads them in use.
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Resets
 # The resets assert asynchronously and release through their own synchronizers,
