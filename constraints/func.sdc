@@ -64,10 +64,11 @@ set_output_delay {*}$outside -max 8.0 $apb_outputs
 set_output_delay {*}$outside -min 0.0 $apb_outputs
 
 # Scan chains
-# The scan ports carry data only in shift and have no budget in this mode, so
-# bound them to the tester's 10 ns to keep the chain ends timed.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
-# Bound the chain outputs alike, since nothing outside reads them in use.
+# Tie the scan inputs, which carry data only in shift, so that the first flop
+# of each chain has a constant on SCD here instead of an unclocked start.
+set_case_analysis 0 [get_ports scan_in*]
+# The chain outputs have no budget in this mode, so bound them to the tester's
+# 10 ns to keep the last flop of each chain timed.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Resets
