@@ -152,9 +152,20 @@ $(BUILD)/eqcheck/$(LAST_STAGE).pass: $(KEYS)/eqcheck-place.key
 	@touch $@
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/2_place.odb
+check-floorplan: $(BUILD)/2_place.def
 	@echo "check-floorplan: $(BUILD)/2_place.def"
 	$(PNR) scripts/check_floorplan.tcl
+
+# The check must fail on a placed design with a macro turned the wrong way
+FLOORPLAN_CASE := tests/cases/d2_turned.def
+
+check-floorplan-case: $(BUILD)/2_place.def
+	@echo "check-floorplan-case: $(FLOORPLAN_CASE)"
+	@if CHECK_CASE=$(FLOORPLAN_CASE) $(PNR) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_case.log 2>&1; then \
+	  echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	fi
+	@grep 'check: FAIL' $(LOGS)/check_floorplan_case.log
+	@echo "check-floorplan-case: failed as it should"
 
 # Layout picture
 image: $(BUILD)/2_place.def
@@ -175,7 +186,7 @@ ci: tools
 	@echo "ci: early sign-off"
 	$(MAKE) --no-print-directory early
 	@echo "ci: floorplan check"
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
 	@echo "ci: passed"
 
 clean:
