@@ -119,11 +119,7 @@ foreach {label x y orientation} $layout {
 set halo 15.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Reserve the through-bus corridor
-# Stage 1 sits at the entry pins and stage 2 on the north side of the middle
-# band. The rest of the corridor is blocked outright, because the placer
-# spread cells into a soft blockage and legalization then pulled a carry
-# chain of the compressor 250 um apart.
+# Regions
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
@@ -204,64 +200,16 @@ proc with_private_logic {members} {
   }
   return $members
 }
-proc on_rows {y direction} {
-  global margin_y row_height
-  set rows [expr {($y - $margin_y) / $row_height}]
-  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
-  return [expr {$margin_y + $row_height * $rows}]
-}
+# Reserve the through-bus corridor
+# The whole corridor is a region of the bus's own, so that other logic stays
+# out while the bus's repeaters can still stand anywhere along it. A soft
+# blockage was tried first, but the placer spread a carry chain of the
+# compressor into it, 250 um apart after legalization. The stages join the
+# region only after global placement, because the placer stops on a region
+# whose cells are all fixed.
 set x1 [expr {$margin_x + $corridor_west}]
 set x2 [expr {$margin_x + $corridor_east}]
-set stage2_depth 300.0
-set entry_box [list $x1 $margin_y $x2 [on_rows [expr {$margin_y + $band_south}] down]]
-set exit_box [list $x1 [on_rows [expr {$margin_y + $band_north - $stage2_depth}] up] $x2 [on_rows [expr {$margin_y + $band_north}] down]]
-add_region thru_entry EXCLUSIVE [list $entry_box] [insts_named {^u_thru_bus\W+stage1_}]
-add_region thru_exit EXCLUSIVE [list $exit_box] [insts_named {^u_thru_bus\W+stage2_}]
-foreach {y1 y2} [list [lindex $entry_box 3] [lindex $exit_box 1] [lindex $exit_box 3] [expr {$margin_y + $core_height}]] {
-  odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
-}
-
-# Cut the rows under the blocked corridor
-# Rows left there would get taps that nothing needs, and sign-off counts a
-# row without a tap in reach as a fault.
-set cuts 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set blocked 0
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax] && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]} {
-      set blocked 1
-      set cut_west [$area xMin]
-      set cut_east [$area xMax]
-    }
-  }
-  if {!$blocked} {
-    continue
-  }
-  if {[$box xMin] >= $cut_west && [$box xMax] <= $cut_east} {
-    odb::dbRow_destroy $row
-    incr cuts
-    continue
-  }
-  set site [$row getSite]
-  set step [$row getSpacing]
-  set name [$row getName]
-  set origin [$row getOrigin]
-  set orient [$row getOrient]
-  set west_sites [expr {($cut_west - [$box xMin]) / $step}]
-  set east_start [expr {[$box xMin] + $step * int(ceil(double($cut_east - [$box xMin]) / $step))}]
-  set east_sites [expr {([$box xMax] - $east_start) / $step}]
-  odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $west_sites $step
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start [lindex $origin 1] $orient HORIZONTAL $east_sites $step
-  }
-  incr cuts
-}
-puts "floorplan: $cuts rows cut at the blocked corridor"
+add_region thru_bus EXCLUSIVE [list [list $x1 $margin_y $x2 [expr {$margin_y + $core_height}]]] {}
 
 # Keep the compressor west of the corridor
 set compressor_box [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]
@@ -331,6 +279,51 @@ place_edge [concat $apb_pins $scan_pins] south $gap_west $gap_east
 place_edge $clock_pins south $x1 $entry_west
 place_edge $entry_pins south $entry_west $entry_east
 place_edge $exit_pins north $entry_west $entry_east
+
+# Set the through-bus stages in place
+# Stage 1 stands in rows above the entry pins and stage 2 in rows under the
+# north macros, each in the order of its pins. Both stay fixed through
+# global placement and are legalized with the rest.
+proc port_of {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return $bterm
+    }
+  }
+  return ""
+}
+proc place_stage {flops pin first_row rise} {
+  global x1 x2 site_width row_height
+  set keyed {}
+  foreach inst $flops {
+    set bterm [port_of $inst $pin]
+    if {$bterm eq ""} {
+      error "floorplan: [$inst getName] has no port on $pin"
+    }
+    set box [$bterm getBBox]
+    lappend keyed [list $inst [expr {[$box xMin] + [$box xMax]}]]
+  }
+  set width [[[lindex $flops 0] getMaster] getWidth]
+  set pitch [expr {[to_dbu [expr {4 * $site_width}]] + $width}]
+  set start [to_dbu [expr {$x1 + 5.0}]]
+  set per_row [expr {([to_dbu [expr {$x2 - 5.0}]] - $start) / $pitch}]
+  set index 0
+  foreach item [lsort -integer -index 1 $keyed] {
+    set inst [lindex $item 0]
+    set row [expr {$index / $per_row}]
+    set x [expr {$start + ($index % $per_row) * $pitch}]
+    set y [to_dbu [expr {$first_row + $rise * $row * $row_height}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "floorplan: [llength $flops] flops set in [expr {($index + $per_row - 1) / $per_row}] rows from y [format %.2f $first_row] um"
+}
+set stage1_row [expr {$margin_y + 2 * $row_height}]
+set stage2_row [expr {$margin_y + $row_height * floor(($band_north - $halo) / $row_height) - 2 * $row_height}]
+place_stage [insts_named {^u_thru_bus\W+stage1_}] D $stage1_row 1
+place_stage [insts_named {^u_thru_bus\W+stage2_}] Q $stage2_row -1
 
 # Insert taps by the platform rule
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_

@@ -11,19 +11,13 @@ foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 }
 read_def $::env(DEF)
 
-# Show cells, macros, pins and blockages, with the grid dimmed
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-gui::set_display_controls "Pin Markers" visible true
-
-# Write the picture
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400}]
-save_image -width $width $::env(IMAGE)
+# Write the picture without the supply wires
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE)
+if {![file exists $::env(IMAGE)]} {
+  error "image: $::env(IMAGE) was not written"
+}
 puts "image: wrote $::env(IMAGE)"

@@ -7,12 +7,57 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
+# Keep repeaters with the group they serve
+# Repair buffers join no group, so a buffer on the through-bus would be
+# pushed out of the corridor and pile up at its edge. Each buffer or
+# inverter whose input comes from the group joins it.
+proc join_repeaters {name} {
+  set group [[ord::get_db_block] findGroup $name]
+  set joined 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {__(buf|inv|clkbuf)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [$input getNet]
+      set from_group [expr {[llength [$net getBTerms]] > 0 && [string match thru_in* [[lindex [$net getBTerms] 0] getName]]}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq $group} {
+          set from_group 1
+        }
+      }
+      if {$from_group} {
+        $group addInst $inst
+        incr joined
+        set grown 1
+      }
+    }
+  }
+  puts "place: $joined repeaters joined $name"
+}
+
 # Swap in the scan flops
 scan_swap
 global_connect
 
 # Place globally
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Free the through-bus stages for legalization
+set corridor [$block findGroup thru_bus]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_thru_bus\W+stage[12]_} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $corridor addInst $inst
+  }
+}
+join_repeaters thru_bus
 
 # Stitch the chains by location
 scan_stitch
@@ -23,6 +68,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design
+join_repeaters thru_bus
+detailed_placement
+
+# Repair setup once
+# The CORDIC stages are 16-bit ripple adders that take the whole period at
+# the slow corner, and legalization alone moved their slack by 0.4 ns
+# between placer seeds. One sizing pass keeps them clear of the target.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+join_repeaters thru_bus
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -423,7 +423,8 @@ foreach {line signal clock} $ranges {
 report [expr {[llength [lsort -unique $high]] == 0}] "layers" "signals and supplies on met1 to met4 [lrange [lsort -unique $high] 0 4]"
 
 # Trace the chains
-# A hop runs from a flop's Q, through any repair buffers, to the next SCD.
+# A hop runs from a flop's Q, through any repair buffers or inverter pairs,
+# to the next SCD.
 proc scan_loads {net} {
   set found {}
   set seen {}
@@ -447,10 +448,11 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $inst
-      } elseif {[regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)} [[$inst getMaster] getName]]} {
+        foreach output [list [$inst findITerm X] [$inst findITerm Y]] {
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
         }
       }
     }
