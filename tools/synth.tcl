@@ -1,12 +1,13 @@
 # Polaris-DAS synthesis
 
-
 set out_dir [lindex $argv 0]
 set taps [lindex $argv 1]
 file mkdir $out_dir
 
 set threads 4
-if {[info exists env(THREADS)]} { set threads $env(THREADS) }
+if {[info exists env(THREADS)]} {
+  set threads $env(THREADS)
+}
 set_thread_count $threads
 
 # Read the RTL list
@@ -15,18 +16,8 @@ set design [read $handle]
 close $handle
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
-set rtl_files [regexp -all -inline {[^"\s,]+\.s?v} $file_list]
-
-# Stand in for units that have not landed yet
-set sources {}
-foreach source $rtl_files {
-  set name [file tail $source]
-  if {![file exists $source] && [info exists env(STANDIN)] && [file exists $env(STANDIN)/$name]} {
-    set source $env(STANDIN)/$name
-    puts "synth: stand-in $source"
-  }
-  lappend sources $source
-}
+set sources [regexp -all -inline {[^"\s,]+\.s?v} $file_list]
+puts "synth: $top from [llength $sources] files"
 
 # Read libraries, slow cells first since the first library sets the units
 set cells_lib $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -55,11 +46,11 @@ read_rtl -top $top {*}$parameters {*}$sources
 set_register_policy keep
 set_keep_registers
 
-# Keep outputs registered as written and drive constants from tie cells
+# Keep each register's polarity and give every constant port its own tie cell
 set_design_rules -same_polarity
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
-# Constrain
+# Read the constraints, which source the sign-off helper from its own folder
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 # Synthesize, with the stages for the equivalence check
@@ -69,7 +60,7 @@ if {$taps eq ""} {
   synthesize
 }
 
-# Report
+# Write the reports
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
