@@ -20,7 +20,7 @@ EQCHECK = tools/eqcheck.sh
 EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
 
 # Sign-off
-SIGNOFF = signoff
+SIGNOFF = signoff run -j $(THREADS)
 
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
