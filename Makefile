@@ -118,10 +118,13 @@ cts: $(BUILD)/3_cts.odb
 route: $(BUILD)/4_route.odb
 finish: $(BUILD)/6_final.odb
 
+# Sign-off writes to build/signoff unless you name a folder, for runs side by side
+SIGNOFF_OUT := $(if $(OUT),--out $(OUT))
+
 # Constraints and taps on the placed design
 early: $(BUILD)/2_place.def
 	@echo "early: $(BUILD)/2_place.def"
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/2_place.def
+	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --early $(BUILD)/2_place.def
 
 # Equivalence of the synthesized and the last stage's netlists with the RTL
 LAST_STAGE := 2_place
@@ -173,12 +176,12 @@ image: $(BUILD)/2_place.def
 
 # Whole sign-off on the finished layout
 signoff: $(BUILD)/6_final.odb $(NETLIST)
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG)
 
 # Continuous integration
 ci: tools
 	@echo "ci: lock, design and bench"
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench
 	@echo "ci: flow through placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: equivalence"
