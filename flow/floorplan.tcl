@@ -280,10 +280,14 @@ place_edge $clock_pins south $x1 $entry_west
 place_edge $entry_pins south $entry_west $entry_east
 place_edge $exit_pins north $entry_west $entry_east
 
+# Insert taps by the platform rule
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
+
 # Set the through-bus stages in place
 # Stage 1 stands in rows above the entry pins and stage 2 in rows under the
 # north macros, each in the order of its pins. Both stay fixed through
-# global placement and are legalized with the rest.
+# global placement and are legalized with the rest. This comes after the
+# taps, since tapcell leaves out the sites under fixed cells.
 proc port_of {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net ne "NULL"} {
@@ -324,9 +328,6 @@ set stage1_row [expr {$margin_y + 2 * $row_height}]
 set stage2_row [expr {$margin_y + $row_height * floor(($band_north - $halo) / $row_height) - 2 * $row_height}]
 place_stage [insts_named {^u_thru_bus\W+stage1_}] D $stage1_row 1
 place_stage [insts_named {^u_thru_bus\W+stage2_}] Q $stage2_row -1
-
-# Insert taps by the platform rule
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
 
 # Connect every supply pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power

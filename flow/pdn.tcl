@@ -25,7 +25,7 @@ set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set via34 [$tech findVia M3M4_PR]
 set ring_width 1.74
-set bar_width 1.6
+set bar_width 3.0
 set clearance 0.5
 set depth(VSS) 2.5
 set depth(VDD) 5.9
@@ -90,8 +90,8 @@ foreach inst [$block getInsts] {
     }
 
     # Place one bar per net beyond the halo
-    set bar_centre(VSS) [expr {$edge + $sign * [um [expr {$halo + 2.0}]]}]
-    set bar_centre(VDD) [expr {$edge + $sign * [um [expr {$halo + 5.0}]]}]
+    set bar_centre(VSS) [expr {$edge + $sign * [um [expr {$halo + 2.5}]]}]
+    set bar_centre(VDD) [expr {$edge + $sign * [um [expr {$halo + 6.5}]]}]
     foreach net_name {VDD VSS} {
       set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
       set wire($net_name) $swire
