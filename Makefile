@@ -17,7 +17,8 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all tools lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
-        check-floorplan check-floorplan-case image cts route finish signoff ci clean FORCE
+        check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
+        image cts route finish signoff ci clean FORCE
 
 all: place
 
@@ -169,6 +170,25 @@ check-floorplan-case: $(BUILD)/2_place.def
 	fi
 	@grep 'check: FAIL' $(LOGS)/check_floorplan_case.log
 	@echo "check-floorplan-case: failed as it should"
+
+# Scan shift on the last stage's netlist, and four-state reset on the RTL and
+# the synthesized netlist, each with a case that must fail
+CHECKS ?= $(BUILD)/checks
+SCAN_CASE := tests/cases/scan_skip_flop.rule
+RESET_CASE := tests/cases/phase_valid_no_reset.patch
+export CHECKS
+
+scan-shift: $(BUILD)/$(LAST_STAGE).v
+	SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $<
+
+scan-shift-case: $(BUILD)/$(LAST_STAGE).v
+	SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $< --case $(SCAN_CASE)
+
+reset-x: $(NETLIST)
+	SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) scripts/reset_x.sh
+
+reset-x-case:
+	SIM_COMMAND='$(call SIM,reset_x_tb,)' scripts/reset_x.sh --case $(RESET_CASE)
 
 # Layout picture
 image: $(BUILD)/2_place.def
