@@ -8,7 +8,7 @@ BENCH_TOP=reset_x_tb
 BENCH=tb/reset_x_tb.sv
 NETLIST=${NETLIST:-build/polaris_das/synth/polaris_das.v}
 CELL_DIR=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-OUT=${OUT:-build/v/reset_x}
+OUT=${CHECKS:-build/polaris_das/checks}/reset_x
 
 fail() {
   echo "reset-x: FAIL: $*"

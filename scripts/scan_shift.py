@@ -149,7 +149,7 @@ def main():
     os.chdir(ROOT)
 
     name = "scan_shift_case" if args.case else "scan_shift"
-    out = Path(args.out or f"build/v/{name}")
+    out = Path(args.out or Path(os.environ.get("CHECKS", "build/polaris_das/checks")) / name)
     out.mkdir(parents=True, exist_ok=True)
 
     # Check the inputs
