@@ -54,10 +54,11 @@ run() {
   echo "reset-x: $name: simulating, log in $log"
   printf '%q ' "${simulator[@]}" "$@" > "$OUT/$name.cmd"
   echo >> "$OUT/$name.cmd"
-  local start=$SECONDS status=0
+  local start status=0
+  start=$(date +%s.%N)
   "${simulator[@]}" "$@" > "$log" 2>&1 || status=$?
   grep '^reset-x:' "$log" | sed "s/^reset-x:/reset-x: $name:/" || true
-  echo "reset-x: $name: simulator exit $status after $((SECONDS - start)) s"
+  printf 'reset-x: %s: simulator exit %d after %.1f s\n' "$name" "$status" "$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')"
   [[ $status -eq 0 ]] && grep -qx 'RESET X PASS' "$log" && ! grep -q 'RESET X FAIL' "$log"
 }
 

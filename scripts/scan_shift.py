@@ -191,7 +191,7 @@ def main():
         simulated = out / "broken.v"
         skipped, following = netlist.skip_flop(broken_chain, chains[broken_chain], position, simulated)
         print(f"scan-shift: case {args.case}: chain {broken_chain} flop {position} ({skipped}) "
-              f"left out, {following} now reads its scan input", flush=True)
+              f"left out, {following} takes its scan input", flush=True)
 
     # Simulate the chains
     command = simulator + ["-DFUNCTIONAL", "-DUNIT_DELAY="]
@@ -210,7 +210,7 @@ def main():
                 print(line, end="", flush=True)
         status = process.wait()
     elapsed = time.monotonic() - started
-    print(f"scan-shift: simulator exit {status} after {elapsed:.0f} s", flush=True)
+    print(f"scan-shift: simulator exit {status} after {elapsed:.1f} s", flush=True)
 
     # Judge the run
     lines = log_path.read_text().splitlines()
