@@ -120,6 +120,18 @@ set halo 15.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Regions
+proc on_rows {y direction} {
+  global margin_y row_height
+  set rows [expr {($y - $margin_y) / $row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {$margin_y + $row_height * $rows}]
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
@@ -212,8 +224,23 @@ set x2 [expr {$margin_x + $corridor_east}]
 add_region thru_bus EXCLUSIVE [list [list $x1 $margin_y $x2 [expr {$margin_y + $core_height}]]] {}
 
 # Keep the compressor west of the corridor
-set compressor_box [list $margin_x $margin_y $x1 [expr {$margin_y + $core_height}]]
-add_region compressor INCLUSIVE [list $compressor_box] [with_private_logic [insts_named {^u_pulse_compressor\W}]]
+# A region is a fence for every other cell too, so the compressor gets a box
+# sized for half density between D1's east channel and the corridor, and
+# the laser path, the delay lines' logic and the capture flops keep the rest
+# of the west.
+set compressor_cells [with_private_logic [insts_named {^u_pulse_compressor\W}]]
+set compressor_area 0.0
+foreach inst $compressor_cells {
+  set compressor_area [expr {$compressor_area + [master_area [$inst getMaster]]}]
+}
+set compressor_density 0.5
+set box_west [expr {$margin_x + $side_channel + $small_width + 60.0}]
+set box_east [expr {$x1 - 20.0}]
+set box_height [expr {min($band_north - $band_south - 2 * ($halo + 60.0), $compressor_area / $compressor_density / ($box_east - $box_west))}]
+set box_south [on_rows [expr {$margin_y + $band_middle - $box_height / 2.0}] down]
+set box_north [on_rows [expr {$margin_y + $band_middle + $box_height / 2.0}] up]
+add_region compressor INCLUSIVE [list [list $box_west $box_south $box_east $box_north]] $compressor_cells
+puts "floorplan: compressor [format %.0f $compressor_area] um2 in [format %.0f [expr {$box_east - $box_west}]] x [format %.0f [expr {$box_north - $box_south}]] um"
 
 # Pin orders
 # Each list runs west to east on the north and south edges and south to
@@ -328,6 +355,45 @@ set stage1_row [expr {$margin_y + 2 * $row_height}]
 set stage2_row [expr {$margin_y + $row_height * floor(($band_north - $halo) / $row_height) - 2 * $row_height}]
 place_stage [insts_named {^u_thru_bus\W+stage1_}] D $stage1_row 1
 place_stage [insts_named {^u_thru_bus\W+stage2_}] Q $stage2_row -1
+
+# Set the read capture flops at the macro pins
+# The SRAM outputs may drive only 0.028 pF, about 150 um of wire, and their
+# data come half a period late, so each capture flop is set just beyond the
+# halo in front of its output pin. Capture bands as regions clashed with the
+# compressor region around them, so the flops are fixed through global
+# placement instead.
+set captured 0
+foreach label [lsort [array names macro]] {
+  set inst $macro($label)
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set north [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
+    set stack 0
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} {
+        continue
+      }
+      set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
+      if {$north} {
+        set y [to_dbu [on_rows [expr {[$box yMax] / double($dbu) + $halo + $row_height}] up]]
+        set y [expr {$y + $stack * [to_dbu $row_height]}]
+      } else {
+        set y [to_dbu [on_rows [expr {[$box yMin] / double($dbu) - $halo - 2 * $row_height}] down]]
+        set y [expr {$y - $stack * [to_dbu $row_height]}]
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      incr stack
+      incr captured
+    }
+  }
+}
+puts "floorplan: $captured read capture flops set at their macro pins"
 
 # Connect every supply pin
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power

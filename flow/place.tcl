@@ -49,11 +49,13 @@ global_connect
 # Place globally
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
-# Free the through-bus stages for legalization
+# Free the cells set in place by the floorplan
 set corridor [$block findGroup thru_bus]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_thru_bus\W+stage[12]_} [$inst getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
+  }
+  if {[regexp {^u_thru_bus\W+stage[12]_} [$inst getName]]} {
     $corridor addInst $inst
   }
 }
