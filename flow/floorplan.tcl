@@ -10,8 +10,8 @@ set row_height 2.72
 
 # Size the core
 # Each flop is counted at the area of its scan twin, since the twins are
-# swapped in before placement. Taps follow the platform rule of one
-# tapvpwrvgnd_1 every 14 um of row, staggered, about 1.6% of the free core.
+# swapped in before placement. Taps follow the platform rule, one
+# tapvpwrvgnd_1 every 28 um of row staggered by 14 um, 1.6% of the free core.
 set utilization 0.46
 set aspect 1.7
 set tap_share 0.016
@@ -119,7 +119,7 @@ foreach {label x y orientation} $layout {
 set halo 15.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Regions
+# Make regions of named cells
 proc on_rows {y direction} {
   global margin_y row_height
   set rows [expr {($y - $margin_y) / $row_height}]
@@ -214,11 +214,9 @@ proc with_private_logic {members} {
 }
 # Reserve the through-bus corridor
 # The whole corridor is a region of the bus's own, so that other logic stays
-# out while the bus's repeaters can still stand anywhere along it. A soft
-# blockage was tried first, but the placer spread a carry chain of the
-# compressor into it, 250 um apart after legalization. The stages join the
-# region only after global placement, because the placer stops on a region
-# whose cells are all fixed.
+# out while the bus's repeaters can stand anywhere along it. The stages join
+# the region only after global placement, because the placer stops on a
+# region whose cells are all fixed.
 set x1 [expr {$margin_x + $corridor_west}]
 set x2 [expr {$margin_x + $corridor_east}]
 add_region thru_bus EXCLUSIVE [list [list $x1 $margin_y $x2 [expr {$margin_y + $core_height}]]] {}
@@ -242,7 +240,7 @@ set box_north [on_rows [expr {$margin_y + $band_middle + $box_height / 2.0}] up]
 add_region compressor INCLUSIVE [list [list $box_west $box_south $box_east $box_north]] $compressor_cells
 puts "floorplan: compressor [format %.0f $compressor_area] um2 in [format %.0f [expr {$box_east - $box_west}]] x [format %.0f [expr {$box_north - $box_south}]] um"
 
-# Pin orders
+# List the pin orders
 # Each list runs west to east on the north and south edges and south to
 # north on the west and east edges.
 proc bus {name width} {
@@ -358,10 +356,8 @@ place_stage [insts_named {^u_thru_bus\W+stage2_}] Q $stage2_row -1
 
 # Set the read capture flops at the macro pins
 # The SRAM outputs may drive only 0.028 pF, about 150 um of wire, and their
-# data come half a period late, so each capture flop is set just beyond the
-# halo in front of its output pin. Capture bands as regions clashed with the
-# compressor region around them, so the flops are fixed through global
-# placement instead.
+# data come half a period late, so each capture flop starts just beyond the
+# halo in front of its output pin and stays fixed through global placement.
 set captured 0
 foreach label [lsort [array names macro]] {
   set inst $macro($label)
