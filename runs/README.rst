@@ -1,0 +1,212 @@
+Layout runs
+===========
+
+These runs take the synthesized netlist through the floorplan, the power
+grid, scan insertion and placement. Each row of the table is one run of the
+floorplan and placement stages, timed at ss_100C_1v60 in the ``func`` mode
+with placement parasitics, 5% OCV and 0.4 ns setup uncertainty. Hold is
+given at ff_n40C_1v95 with ideal clocks, so it is only a guide until the
+clock tree is built. The setup target after placement is -0.67 ns.
+
+You can repeat the current run with ``make place``, then check it with
+``make check-floorplan`` and ``make early``. The tools behind each make
+target are listed in ``tools/README.rst``. The picture of the placed layout
+is ``place.png`` in this folder, and ``make image`` draws a new one from
+``build/polaris_das/2_place.def``.
+
+Floorplan
+---------
+
+The core is sized from the netlist for 46% utilization, counting every flop
+at the area of its scan twin, the taps at 1.6% of the free core and the
+eight SRAMs at 1,994,830 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - TAPS = 80 netlist
+   * - standard cells at scan size
+     - 357,896 um2 (8,300 flops)
+   * - core area, (cells + macros x 0.984) / (0.46 - 0.016)
+     - 5,227,046 um2
+   * - core after snapping to sites and rows
+     - 2980.80 x 1754.40 um (1.70:1)
+   * - utilization with the taps placed
+     - 45.97%
+
+The die adds 11.04 um (24 sites) on each side and 10.88 um (4 rows) at the
+top and bottom, so that wires can reach the few SRAM pins that lie on an
+edge flush with the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Row
+     - Orientation
+     - Pin edges in use face
+   * - D3
+     - ``u_diff_phase.u_bin_laser_delay.u_sram.u_macro``
+     - north, west end
+     - MY
+     - data south, address east
+   * - U0
+     - ``u_phase_unwrap.g_bank[0].u_sram.u_macro``
+     - north, west of the corridor
+     - R0
+     - data south, address west
+   * - U1
+     - ``u_phase_unwrap.g_bank[1].u_sram.u_macro``
+     - north, east of the corridor
+     - MY
+     - data south, address east
+   * - D2
+     - ``u_diff_phase.u_bin_delay.u_sram.u_macro``
+     - south, west end
+     - R180
+     - data north, address east
+   * - U2
+     - ``u_phase_unwrap.g_bank[2].u_sram.u_macro``
+     - south, west of the corridor
+     - MX
+     - data north, address west
+   * - U3
+     - ``u_phase_unwrap.g_bank[3].u_sram.u_macro``
+     - south, east of the corridor
+     - R180
+     - data north, address east
+   * - D1
+     - ``u_laser_delay.u_sram.u_macro``
+     - middle band, 120 um from the west edge
+     - R0
+     - every edge (both ports)
+   * - U4
+     - ``u_phase_unwrap.g_bank[4].u_sram.u_macro``
+     - middle band, 120 um from the east edge
+     - R0
+     - data south, address west
+
+The through-bus corridor is 200 um wide at the centre of the core and is a
+region of the bus's own. Stage 1 is set in seven rows above the entry pins
+and stage 2 in seven rows under the north macros. The free stretch east of
+U1 is 696 um wide. The compressor region is a box for half density between
+D1's east channel and the corridor, and each SRAM read capture flop starts
+in front of the output pin that feeds it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - 1
+     - early RTL, compressor stand-in, 20,590 cells
+     - placed
+     - -0.846
+     - -5.457
+     - +0.085
+     - not run
+     - not run
+     - 2,411,832
+   * - 2a
+     - TAPS = 64, 21,449 cells
+     - placed
+     - -10.739
+     - -224.303
+     - +0.083
+     - not run
+     - not run
+     - 2,393,509
+   * - 2b
+     - TAPS = 64
+     - placed
+     - -0.573
+     - -2.535
+     - +0.087
+     - not run
+     - not run
+     - 2,386,323
+   * - 2c
+     - TAPS = 64
+     - placed, early sign-off partial
+     - -0.217
+     - -0.610
+     - +0.091
+     - not run
+     - not run
+     - 2,386,195
+   * - 3a
+     - TAPS = 80, 24,026 cells
+     - placed
+     - -0.310
+     - -0.925
+     - +0.090
+     - 191
+     - not run
+     - 2,425,681
+   * - 3b
+     - TAPS = 80
+     - placed
+     - -0.733
+     - -3.433
+     - -0.002
+     - 70
+     - not run
+     - 2,429,658
+   * - 3c
+     - TAPS = 80
+     - placed
+     - +0.224
+     - 0.000
+     - -0.002
+     - 66
+     - not run
+     - 2,430,512
+   * - 3d
+     - TAPS = 80
+     - placed, early sign-off partial
+     - +0.296
+     - 0.000
+     - -0.003
+     - 86
+     - not run
+     - 2,429,594
+   * - 3e
+     - TAPS = 80
+     - placed, early sign-off partial
+     - +0.846
+     - 0.000
+     - -0.003
+     - 2
+     - not run
+     - 2,421,088
+
+Overflow is the global router's, on met1 to met4 with the platform's
+uniform 0.2 adjustment, run on the placed design as an experiment. Area is
+the design area with the macros, about 46% of the core in every run. No
+run has reached detailed routing, so no DRC count exists yet.
+
+Records
+-------
+
+* ``macro_supply.rst``: how the grid reaches the SRAM rings (run 1).
+* ``corridor_blockage.rst``: the compressor's carry chain in the corridor
+  (runs 2a and 2b).
+* ``corridor_taps.rst``: rows without taps under the corridor (runs 2b,
+  2c and 3d).
+* ``corridor_region.rst``: repair buffers piled at the corridor's edge, and
+  the setup repair after legalization (runs 3a to 3c).
+* ``compressor_fence.rst``: the compressor region that fenced out the west
+  half (runs 3d and 3e).
+* ``power_grid.rst``: the strap pitch and the drop at the SRAMs.
