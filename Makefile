@@ -16,7 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all tools lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
+.PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
         image cts route finish signoff ci clean FORCE
 
@@ -198,19 +198,21 @@ image: $(BUILD)/2_place.def
 signoff: $(BUILD)/6_final.odb $(NETLIST)
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG)
 
-# Continuous integration
+# Lock, design, bench and mutants from the sources alone
+function:
+	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,mutants
+
+# Continuous integration, every step run and the failures listed at the end
+CI_STEPS := function place eqcheck early check-floorplan check-floorplan-case
+
 ci: tools
-	@echo "ci: lock, design and bench"
-	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench
-	@echo "ci: flow through placement"
-	$(MAKE) --no-print-directory place
-	@echo "ci: equivalence"
-	$(MAKE) --no-print-directory eqcheck
-	@echo "ci: early sign-off"
-	$(MAKE) --no-print-directory early
-	@echo "ci: floorplan check"
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
-	@echo "ci: passed"
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
