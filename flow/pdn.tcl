@@ -18,9 +18,8 @@ pdngen
 # and VDD inside (4.76 um in), in every orientation. Its LEF fences the ring
 # with a thin obstruction on every side, and met5 is not allowed in this
 # block, so each met4 column of the ring is carried out across the edge
-# into the channel. There it lands on a met3 bar that crosses the core straps
-# just beyond the halo. An extension that would touch a core strap of the
-# other net is left out.
+# into the halo. There it lands on a met3 bar that crosses the core straps.
+# An extension that would touch a core strap of the other net is left out.
 set tech [[ord::get_db] getTech]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
@@ -48,8 +47,16 @@ foreach net_name {VDD VSS} {
 }
 
 # Drop a 3 x 3 array of via3 cuts
+# A strap that lies over a ring column would get two arrays, so an array
+# within 1.4 um of one already on the bar is skipped.
 proc add_cuts {swire x y} {
-  global via34
+  global via34 cut_places
+  foreach placed [expr {[info exists cut_places($swire)] ? $cut_places($swire) : {}}] {
+    if {abs($placed - $x) < [um 1.4]} {
+      return
+    }
+  }
+  lappend cut_places($swire) $x
   foreach dx {-0.4 0 0.4} {
     foreach dy {-0.4 0 0.4} {
       odb::dbSBox_create $swire $via34 [expr {$x + [um $dx]}] [expr {$y + [um $dy]}] STRIPE
@@ -90,20 +97,25 @@ foreach inst [$block getInsts] {
       set sign -1
     }
 
-    # Place one bar per net beyond the halo
-    set bar_centre(VSS) [expr {$edge + $sign * [um [expr {$halo + 2.5}]]}]
-    set bar_centre(VDD) [expr {$edge + $sign * [um [expr {$halo + 6.5}]]}]
+    # Place one bar per net inside the halo
+    # The core straps run on through the halo to the macro edge, but the rails
+    # and their via stacks stop at the rows, so the bars stay clear of both.
+    set bar_centre(VSS) [expr {$edge + $sign * [um 5.0]}]
+    set bar_centre(VDD) [expr {$edge + $sign * [um 10.0]}]
     foreach net_name {VDD VSS} {
       set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
       set wire($net_name) $swire
       set y1 [expr {$bar_centre($net_name) - [um [expr {$bar_width / 2.0}]]}]
       set y2 [expr {$bar_centre($net_name) + [um [expr {$bar_width / 2.0}]]}]
-      odb::dbSBox_create $swire $met3 [expr {$left + [um 1.36]}] $y1 [expr {$right - [um 1.36]}] $y2 STRIPE
+      set bar_west [expr {$left + [um 1.36]}]
+      set bar_east [expr {$right - [um 1.36]}]
+      odb::dbSBox_create $swire $met3 $bar_west $y1 $bar_east $y2 STRIPE
 
       # Join the bar to every core strap of its net that it crosses
       foreach strap $core_straps {
         lassign $strap strap_net x1 sy1 x2 sy2
-        if {$strap_net eq $net_name && $x1 >= $left && $x2 <= $right && $sy1 <= $y1 && $sy2 >= $y2} {
+        set middle [expr {($x1 + $x2) / 2}]
+        if {$strap_net eq $net_name && $middle - [um 0.8] >= $bar_west && $middle + [um 0.8] <= $bar_east && $sy1 <= $y1 && $sy2 >= $y2} {
           add_cuts $swire [expr {($x1 + $x2) / 2}] $bar_centre($net_name)
         }
       }

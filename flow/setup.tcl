@@ -28,6 +28,72 @@ foreach sram $srams {
   lappend sram_libs $copy
 }
 
+# Copy the SRAM LEFs with openings in their outline fence
+# Each LEF rings the macro with a thin met4 obstruction that the GDS does not
+# have, and the grid reaches the supply ring through it, so the fence is cut
+# open where the four ring columns leave the macro, 0.6 um clear each side.
+proc cut_box {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole hx1 hy1 hx2 hy2
+  if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$x1 < $hx1} { lappend pieces [list $x1 $y1 $hx1 $y2] }
+  if {$hx2 < $x2} { lappend pieces [list $hx2 $y1 $x2 $y2] }
+  set mx1 [expr {max($x1, $hx1)}]
+  set mx2 [expr {min($x2, $hx2)}]
+  if {$y1 < $hy1} { lappend pieces [list $mx1 $y1 $mx2 $hy1] }
+  if {$hy2 < $y2} { lappend pieces [list $mx1 $hy2 $mx2 $y2] }
+  return $pieces
+}
+set sram_lefs {}
+foreach sram $srams {
+  set source [open $sram_dir/lef/$sram.lef]
+  set lines [split [read $source] "\n"]
+  close $source
+  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [join $lines "\n"] -> width height
+  set holes {}
+  foreach {x1 x2 reach} [list 1.36 3.1 3.0 4.76 6.5 6.4 [expr {$width - 6.5}] [expr {$width - 4.76}] 6.4 [expr {$width - 3.1}] [expr {$width - 1.36}] 3.0] {
+    lappend holes [list [expr {$x1 - 0.6}] 0 [expr {$x2 + 0.6}] $reach]
+    lappend holes [list [expr {$x1 - 0.6}] [expr {$height - $reach}] [expr {$x2 + 0.6}] $height]
+  }
+  set output {}
+  set in_obs 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_obs && $layer eq "met4" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      set rects [list [list $x1 $y1 $x2 $y2]]
+      foreach hole $holes {
+        set next {}
+        foreach rect $rects {
+          set next [concat $next [cut_box $rect $hole]]
+        }
+        set rects $next
+      }
+      if {$rects eq [list [list $x1 $y1 $x2 $y2]]} {
+        lappend output $line
+      } else {
+        foreach rect $rects {
+          lappend output [format "      RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+        }
+      }
+      continue
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    lappend output $line
+  }
+  set copy $build/views/$sram.lef
+  set sink [open $copy w]
+  puts -nonewline $sink [join $output "\n"]
+  close $sink
+  lappend sram_lefs $copy
+}
+
 # Read the corners
 define_corners slow fast
 read_liberty -corner slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -41,8 +107,8 @@ foreach lib $sram_libs {
 if {$stage_input eq "netlist"} {
   read_lef $platform/lef/sky130_fd_sc_hd.tlef
   read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-  foreach sram $srams {
-    read_lef $sram_dir/lef/$sram.lef
+  foreach lef $sram_lefs {
+    read_lef $lef
   }
   read_verilog $::env(NETLIST)
   link_design polaris_das
