@@ -191,16 +191,27 @@ Runs
      - 2
      - not run
      - 2,421,088
+   * - 3f
+     - TAPS = 80
+     - placed, grid clean in the router's check
+     - +0.533
+     - 0.000
+     - -0.002
+     - 1
+     - 0 on the grid
+     - 2,423,151
 
 Overflow is the global router's, on met1 to met4 with the platform's
 uniform 0.2 adjustment, run on the placed design as an experiment. Area is
 the design area with the macros, about 46% of the core in every run. No
-run has reached detailed routing, so no DRC count exists yet.
+run has reached detailed routing. The DRC entry of run 3f is the router's
+check of the supply wires on the placed design, without signal wires.
 
 Records
 -------
 
-* ``macro_supply.rst``: how the grid reaches the SRAM rings (run 1).
+* ``macro_supply.rst``: how the grid reaches the SRAM rings (runs 1 and
+  3f).
 * ``corridor_blockage.rst``: the compressor's carry chain in the corridor
   (runs 2a and 2b).
 * ``corridor_taps.rst``: rows without taps under the corridor (runs 2b,

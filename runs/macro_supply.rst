@@ -37,11 +37,58 @@ the floorplan stops if a macro ends up with no hook on either net.
      - none
      - 1 to 4 columns
 
-The GDS of both macros has no metal between the edge and the ring, so the
-extensions meet only the LEF fence. The router's own checker reads that
-fence as an obstruction and is likely to mark each crossing. Two ways
-remain open and neither has been tried: a run-time copy of each SRAM LEF
-with the outer fence trimmed where the columns cross (named under
-``[[macro]]`` in the sign-off configuration), or an exception to the met4
-supply limit for via4 landings on the rings. D2 and D3 are reached by one
-VDD column only, because a VSS core strap lies in front of the other.
+The router's own checker (``detailed_route -check_only`` on the placed
+design) then found two kinds of fault. The first bars lay just beyond the
+halo, over the rails, where they met the rails' via stacks, and the
+extensions crossed the LEF fence:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VDD net:VSS
+     bbox = (23.8500, 426.8750) - (25.4300, 427.2050) on Layer met3
+   violation type: Short
+     srcs: net:VSS inst:u_diff_phase.u_bin_delay.u_sram.u_macro
+     bbox = (12.4000, 407.6200) - (14.1400, 407.7600) on Layer met4
+
+The core straps run on through the halo up to the macro edge, while the
+rails stop at the rows, so the bars now lie inside the halo, 5 um (VSS) and
+10 um (VDD) from the edge. A strap that lies over a ring column no longer
+gets a second via array. The fence is cut open in run-time copies of the
+two SRAM LEFs, 0.6 um clear of each column, and the GDS shows no met4 of
+another net along any of the 16 column paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker on the supply wires
+     - Bars beyond the halo, PDK LEF
+     - Bars in the halo, PDK LEF
+     - Bars in the halo, opened LEF
+   * - Short
+     - 203
+     - 34
+     - 0
+   * - Cut Short
+     - 360
+     - 18
+     - 0
+   * - Cut Spacing
+     - 354
+     - 12
+     - 0
+   * - Metal Spacing
+     - 25
+     - 32
+     - 0
+   * - Min Area
+     - 8
+     - 12
+     - 0
+
+The sign-off must read the same opened LEFs, so each ``[[macro]]`` entry of
+the sign-off configuration needs the copy that the floorplan writes to
+``build/polaris_das/views/``. That entry has not been added, and the full
+sign-off has not been run. D2, D3, U1 and U3 are reached by one column of
+one net only, because a core strap of the other net lies in front of the
+second column.
