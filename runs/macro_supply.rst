@@ -5,21 +5,20 @@ Each SRAM has its supply as a ring inside its outline: VSS on met3 and met4
 1.36 um in from every edge, VDD 4.76 um in. The LEF fences the ring with a
 0.14 um obstruction on every side, and met5, the layer the macro expects to
 be fed from, is above the block's top supply layer (met4). The first grid of
-met1 rails and met4 straps therefore stopped at the halos and left all eight
-macros floating:
+met1 rails and met4 straps therefore stopped at the macro edges and left all
+eight macros floating:
 
 .. code-block:: text
 
-   [WARNING PSM-0039] Unconnected instance u_phase_unwrap.g_bank\[4\].u_sram.u_macro/vccd1 ...
-   [ERROR PSM-0069] Check connectivity failed on VDD.
-   [INFO PSM-0040] All shapes on net VSS are connected.
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 8 part(s) with 0 cell and 8 block pins.
+   [WARNING PSM-9098] Cut off from the main part of net VSS: 8 part(s) with 0 cell and 8 block pins.
 
-The fix carries each met4 column of the ring out across the macro edge into
-the channel that faces the rows, where it lands on a met3 bar just beyond
-the 15 um halo. The bar runs the width of the macro and is joined by via3
-arrays to every core strap of its net that it crosses. An extension that
-would come within 0.5 um of a core strap of the other net is left out, and
-the floorplan stops if a macro ends up with no hook on either net.
+The fix carries each met4 column of the ring out across the macro edge on
+the side that faces the rows, where it lands on a met3 bar. The bar runs the
+width of the macro and is joined by via3 arrays to every core strap of its
+net that it crosses. An extension that would come within 0.5 um of a core
+strap of the other net is left out, and the floorplan stops if a macro ends
+up with no hook on either net.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +61,9 @@ another net along any of the 16 column paths.
    :header-rows: 1
 
    * - Marker on the supply wires
-     - Bars beyond the halo, PDK LEF
-     - Bars in the halo, PDK LEF
-     - Bars in the halo, opened LEF
+     - First hook-up
+     - Bars in the halo
+     - One array a crossing, opened LEF
    * - Short
      - 203
      - 34
