@@ -154,18 +154,24 @@ if {[llength $unhooked] > 0} {
 
 # List the chip's feed points
 # The chip's met5 straps run west to east at a 150 um pitch. Each crossing
-# with a block met4 strap is a feed point for the drop analysis.
-set feed_file [open $build/feed_points.txt w]
+# with a block met4 strap is a feed point for the drop analysis, written in
+# the form of the sign-off configuration's power sources.
 set die_top [[$block getDieArea] yMax]
-set feeds 0
+set units [$block getDefUnits]
 foreach strap $core_straps {
   lassign $strap net_name x1 y1 x2 y2
   for {set y [um 75.0]} {$y < $die_top} {incr y [um 150.0]} {
     if {$y > $y1 + [um 0.8] && $y < $y2 - [um 0.8]} {
-      puts $feed_file [format "%s met4 %.3f %.3f" $net_name [expr {($x1 + $x2) / 2.0 / [$block getDefUnits]}] [expr {$y / double([$block getDefUnits])}]]
-      incr feeds
+      lappend feeds($net_name) [format {["met4", %.3f, %.3f]} [expr {($x1 + $x2) / 2.0 / $units}] [expr {$y / double($units)}]]
     }
   }
 }
+set feed_file [open $build/feed_points.toml w]
+puts $feed_file "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $feed_file "sources.$net_name = \["
+  puts $feed_file "  [join $feeds($net_name) ",\n  "]"
+  puts $feed_file "\]"
+}
 close $feed_file
-puts "pdn: $feeds feed points written to $build/feed_points.txt"
+puts "pdn: [llength $feeds(VDD)] VDD and [llength $feeds(VSS)] VSS feed points written to $build/feed_points.toml"

@@ -6,9 +6,10 @@ The block grid has met1 rails on every row and met4 straps, VDD and VSS
 block's supply pins. The chip's met5 straps run west to east above the block
 at a 150 um pitch, so the block is fed only where they cross its met4
 straps. The floorplan writes those crossings to
-``build/polaris_das/feed_points.txt`` (820 points with the TAPS = 80
-netlist, at y = 75 um + n x 150 um from the die origin), for the drop
-analysis to use as sources.
+``build/polaris_das/feed_points.toml`` in the form of the sign-off
+configuration's ``[power]`` sources (406 VDD and 414 VSS points with the
+TAPS = 80 netlist, at y = 75 um + n x 150 um from the die origin), for the
+drop analysis to use.
 
 Strap pitch
 -----------
