@@ -147,6 +147,7 @@ foreach inst $macros {
 }
 
 # Refuse an unconnected supply
+global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -170,4 +171,3 @@ puts "place: constraints, macros and supplies pass"
 # Save the placement
 write_db $build/2_place.odb
 write_def $build/2_place.def
-write_verilog $build/2_place.v

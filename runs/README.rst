@@ -221,3 +221,4 @@ Records
 * ``compressor_fence.rst``: the compressor region that fenced out the west
   half (runs 3d and 3e).
 * ``power_grid.rst``: the strap pitch and the drop at the SRAMs.
+* ``place_refusals.rst``: the faults on which the placement stage stops.
