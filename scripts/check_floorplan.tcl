@@ -7,7 +7,7 @@ set setup_script [file join [file dirname [info script]] .. flow setup.tcl]
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-# Targets
+# Set the targets
 set target_utilization 46.0
 set utilization_tolerance 1.0
 set corridor_width 200.0
@@ -540,7 +540,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set fanout [llength [$scan_enable getITerms]]
 report [expr {$fanout <= 64}] "scan enable tree" "scan_en drives $fanout pins directly"
 
-# Finish
+# Report the verdict
 if {$failures > 0} {
   puts "check: $failures checks failed"
   exit 1
