@@ -162,8 +162,9 @@ foreach inst [$block getInsts] {
 report [expr {[llength $macro_in_corridor] == 0}] "corridor macros" \
   "no macro in x [format %.1f $corridor_x1] to [format %.1f $corridor_x2] um ([llength $macro_in_corridor] found)"
 
-# Only the bus's own stages and the repeaters that joined their regions
-# may stand in the corridor.
+# Check the cells in the corridor
+# Only the bus's own stages and the repeaters that joined its region may
+# stand there.
 set strangers {}
 set thru_count 0
 set repeaters 0
