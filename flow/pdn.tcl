@@ -6,10 +6,47 @@
 # drop stays under 1% at this pitch, as the power grid run record derives.
 set strap_pitch 54.4
 set strap_width 1.6
+set ring_width 1.74
+set clearance 0.5
+
+# Choose the strap offset
+# Each SRAM ring column is carried out across the macro edge later, and a
+# core strap of the other net in front of it would block it, so the offset
+# that blocks the fewest columns is taken.
+set columns {}
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set right [expr {[[$inst getBBox] xMax] / double($dbu)}]
+    lappend columns VSS [expr {$left + 1.36}] VDD [expr {$left + 4.76}] VDD [expr {$right - 6.5}] VSS [expr {$right - 3.1}]
+  }
+}
+set best_offset ""
+set best_blocked 1e9
+for {set offset 2.0} {$offset < $strap_pitch} {set offset [expr {$offset + 0.46}]} {
+  set blocked 0
+  foreach {net_name x} $columns {
+    set phase [expr {$net_name eq "VDD" ? $strap_pitch / 2.0 : 0.0}]
+    set centre [expr {$core_left + $offset + $phase}]
+    set low [expr {$x - $clearance - $strap_width / 2.0}]
+    set high [expr {$x + $ring_width + $clearance + $strap_width / 2.0}]
+    set first [expr {ceil(($low - $centre) / $strap_pitch)}]
+    if {$centre + $first * $strap_pitch < $high} {
+      incr blocked
+    }
+  }
+  if {$blocked < $best_blocked} {
+    set best_blocked $blocked
+    set best_offset $offset
+  }
+}
+puts "pdn: strap offset [format %.2f $best_offset] um blocks $best_blocked of [expr {[llength $columns] / 2}] ring columns"
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins met4
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset 13.6 -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset $best_offset -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_connect -grid core -layers {met1 met4}
 pdngen
 
@@ -24,9 +61,7 @@ set tech [[ord::get_db] getTech]
 set met3 [$tech findLayer met3]
 set met4 [$tech findLayer met4]
 set via34 [$tech findVia M3M4_PR]
-set ring_width 1.74
 set bar_width 3.0
-set clearance 0.5
 set depth(VSS) 2.5
 set depth(VDD) 5.9
 
