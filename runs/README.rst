@@ -188,7 +188,7 @@ Runs
      - +0.846
      - 0.000
      - -0.003
-     - 2
+     - 0
      - not run
      - 2,421,088
    * - 3f
@@ -197,12 +197,15 @@ Runs
      - +0.533
      - 0.000
      - -0.002
-     - 1
+     - 0
      - 0 on the grid
      - 2,423,151
 
 Overflow is the global router's, on met1 to met4 with the platform's
-uniform 0.2 adjustment, run on the placed design as an experiment. Area is
+uniform 0.2 adjustment, run on the placed design as an experiment. For runs
+3a, 3e and 3f it is the total of the final congestion report. For 3b to 3d
+it is the count that the router printed last, which can stand above the
+final total. Area is
 the design area with the macros, about 46% of the core in every run. No
 run has reached detailed routing. The DRC entry of run 3f is the router's
 check of the supply wires on the placed design, without signal wires.

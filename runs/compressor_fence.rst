@@ -37,8 +37,9 @@ because they lay inside the compressor's box.
    * - 3e
      - 711 x 324 um box
      - +0.846
-     - 2
+     - 0
      - 101%
 
 With the tighter adjustment that the router stage may use (0.45, 0.35, 0.1
-and 0.1 on met1 to met4) run 3e shows 1 track of overflow.
+and 0.1 on met1 to met4) run 3e routes globally without overflow too, and
+its tightest gcell is at 96%.

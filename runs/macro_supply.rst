@@ -88,6 +88,10 @@ another net along any of the 16 column paths.
 The sign-off must read the same opened LEFs, so each ``[[macro]]`` entry of
 the sign-off configuration needs the copy that the floorplan writes to
 ``build/polaris_das/views/``. That entry has not been added, and the full
-sign-off has not been run. D2, D3, U1 and U3 are reached by one column of
-one net only, because a core strap of the other net lies in front of the
-second column.
+sign-off has not been run.
+
+At first D2, D3, U1 and U3 were reached by one column of one net only,
+because a core strap of the other net stood in front of the second column.
+The grid now tries every strap offset on the site pitch and takes the one
+that blocks the fewest columns. With the TAPS = 80 netlist that is 6.14 um,
+which blocks none, and every macro has two or four columns of each net.
