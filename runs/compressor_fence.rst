@@ -41,5 +41,5 @@ because they lay inside the compressor's box.
      - 101%
 
 With the tighter adjustment that the router stage may use (0.45, 0.35, 0.1
-and 0.1 on met1 to met4) run 3e routes globally without overflow too, and
-its tightest gcell is at 96%.
+and 0.1 on met1 to met4) run 3e leaves 1 track of overflow, and its
+tightest gcell is at 96%.
