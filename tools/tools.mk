@@ -5,6 +5,7 @@ TOOLS = gatesyn laypnr poppy eqcheck signoff openroad
 
 # Synthesis: output folder, optional TAPS
 SYNTH = gatesyn tools/synth.tcl $(1) $(2)
+SYNTH_FILES = tools/synth.tcl
 
 # Lint: top, trusted models, sources
 LINT = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)
@@ -17,6 +18,7 @@ PNR = laypnr -no_splash -threads $(THREADS) -exit
 
 # Equivalence: name, netlist, synthesis stages, optional "scan"
 EQCHECK = tools/eqcheck.sh
+EQCHECK_FILES = tools/eqcheck.sh tools/eqcheck.yaml.in
 EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
 
 # Sign-off
