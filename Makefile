@@ -72,7 +72,7 @@ sim:
 synth: $(NETLIST)
 
 $(KEYS)/synth.key: FORCE
-	$(call update_key,design.json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+	$(call update_key,design.json $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk)
 
 $(NETLIST): $(KEYS)/synth.key
 	@echo "synth: $(TOP)"
@@ -119,8 +119,8 @@ cts: $(BUILD)/3_cts.odb
 route: $(BUILD)/4_route.odb
 finish: $(BUILD)/6_final.odb
 
-# Sign-off writes to build/signoff unless you name a folder, for runs side by side
-SIGNOFF_OUT := $(if $(OUT),--out $(OUT))
+# Sign-off writes to build/signoff unless SIGNOFF_DIR names another folder
+SIGNOFF_OUT := $(if $(SIGNOFF_DIR),--out $(SIGNOFF_DIR))
 
 # Constraints and taps on the placed design
 early: $(BUILD)/2_place.def
@@ -136,7 +136,7 @@ eqcheck-synth: $(BUILD)/eqcheck/synth.pass
 eqcheck-place: $(BUILD)/eqcheck/$(LAST_STAGE).pass
 
 $(KEYS)/eqcheck-synth.key: $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in)
+	$(call update_key,design.json $(RTL) $(NETLIST) $(EQCHECK_FILES))
 
 $(BUILD)/eqcheck/synth.pass: $(KEYS)/eqcheck-synth.key
 	@mkdir -p $(@D)
@@ -148,7 +148,7 @@ $(BUILD)/$(LAST_STAGE).v: $(BUILD)/$(LAST_STAGE).odb
 	@DB=$< OUT=$@ $(EQCHECK_NETLIST) > $(LOGS)/$(LAST_STAGE)_netlist.log 2>&1 || { tail -20 $(LOGS)/$(LAST_STAGE)_netlist.log; exit 1; }
 
 $(KEYS)/eqcheck-place.key: $(BUILD)/$(LAST_STAGE).v $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in)
+	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) $(EQCHECK_FILES))
 
 $(BUILD)/eqcheck/$(LAST_STAGE).pass: $(KEYS)/eqcheck-place.key
 	@mkdir -p $(@D)
