@@ -1,7 +1,7 @@
 # Tool commands
 
 THREADS ?= 4
-TOOLS = gatesyn laypnr poppy eqcheck signoff openroad
+TOOLS = gatesyn laypnr poppy eqcheck signoff openroad klayout
 
 # Synthesis: output folder, optional TAPS
 SYNTH = gatesyn tools/synth.tcl $(1) $(2)
@@ -23,6 +23,10 @@ EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
 
 # Sign-off
 SIGNOFF = signoff run -j $(THREADS)
+
+# GDS merge: technology file, DEF, GDS files, output
+GDS_MERGE = klayout -zz -rd design_name=$(TOP) -rd tech_file=$(1) -rd layer_map= -rd seal_file= \
+            -rd in_def=$(2) -rd in_files="$(3)" -rd out_file=$(4) -r $(FLOW_HOME)/util/def2stream.py
 
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
