@@ -18,7 +18,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image cts route finish signoff ci clean FORCE
+        image cts route finish gds signoff ci clean FORCE
 
 all: place
 
@@ -194,8 +194,29 @@ reset-x-case:
 image: $(BUILD)/2_place.def
 	DEF=$(BUILD)/2_place.def IMAGE=$(BUILD)/2_place.png $(PICTURE) flow/image.tcl
 
+# GDS of the finished layout, with the cells' and macros' own GDS merged in
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+               $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# The platform's technology file names its LEF relative to the DEF, which
+# would drop the vias of a DEF from this build folder, so give absolute paths.
+$(BUILD)/layout.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/layout.lyt
+	@echo "gds: $@"
+	@$(call GDS_MERGE,$(BUILD)/layout.lyt,$<,$(LAYOUT_GDS),$@) > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
+	@! grep '^\[ERROR\]' $(LOGS)/$*_gds.log
+
+gds: $(BUILD)/6_final.gds
+
 # Whole sign-off on the finished layout
-signoff: $(BUILD)/6_final.odb $(NETLIST)
+signoff: $(BUILD)/6_final.gds $(NETLIST)
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG)
 
 # Lock, design, bench and mutants from the sources alone
