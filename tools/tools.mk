@@ -24,9 +24,9 @@ EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
 # Sign-off
 SIGNOFF = signoff run -j $(THREADS)
 
-# GDS merge: technology file, DEF, GDS files, output
-GDS_MERGE = klayout -zz -rd design_name=$(TOP) -rd tech_file=$(1) -rd layer_map= -rd seal_file= \
-            -rd in_def=$(2) -rd in_files="$(3)" -rd out_file=$(4) -r $(FLOW_HOME)/util/def2stream.py
+# GDS merge: technology file, DEF, GDS files, output, merge script
+GDS_MERGE = klayout -zz -rd top=$(TOP) -rd lyt_file=$(1) -rd def_file=$(2) -rd gds_files="$(3)" \
+            -rd out_file=$(4) -r $(5)
 
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
