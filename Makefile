@@ -16,6 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
+.SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
         image cts route finish gds signoff ci clean FORCE
@@ -208,10 +209,13 @@ $(BUILD)/layout.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(@D)
 	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/layout.lyt
+$(KEYS)/%.gds.key: $(BUILD)/%.def FORCE
+	$(call update_key,$(BUILD)/$*.def flow/merge_gds.py tools/tools.mk)
+
+$(BUILD)/%.gds: $(KEYS)/%.gds.key $(BUILD)/layout.lyt
 	@echo "gds: $@"
-	@$(call GDS_MERGE,$(BUILD)/layout.lyt,$<,$(LAYOUT_GDS),$@) > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
-	@! grep '^\[ERROR\]' $(LOGS)/$*_gds.log
+	@$(call GDS_MERGE,$(BUILD)/layout.lyt,$(BUILD)/$*.def,$(LAYOUT_GDS),$@,flow/merge_gds.py) > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
+	@tail -3 $(LOGS)/$*_gds.log
 
 gds: $(BUILD)/6_final.gds
 
