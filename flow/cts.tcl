@@ -51,7 +51,10 @@ estimate_parasitics -placement
 report_tree "with the tree built"
 
 # Repair at both corners
-set hold_margin 0.05
+# Hold is repaired to 0.1 ns, because the ADC capture flops sit at the
+# input pins and their margin shrinks by 0.06 ns once the wires are
+# extracted.
+set hold_margin 0.1
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

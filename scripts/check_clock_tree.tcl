@@ -18,8 +18,12 @@ define_corners slow fast
 read_liberty -corner slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach sram $srams {
-  read_liberty -corner slow $sram_dir/lib/${sram}_TT_1p8V_25C.lib
-  read_liberty -corner fast $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+  set view $build/views/${sram}_TT_1p8V_25C.lib
+  if {![file exists $view]} {
+    set view $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+  }
+  read_liberty -corner slow $view
+  read_liberty -corner fast $view
 }
 
 # Read the layout
