@@ -28,5 +28,8 @@ SIGNOFF = signoff run -j $(THREADS)
 GDS_MERGE = klayout -zz -rd top=$(TOP) -rd lyt_file=$(1) -rd def_file=$(2) -rd gds_files="$(3)" \
             -rd out_file=$(4) -r $(5)
 
+# Timing checks in the open timer
+TIMING_CHECK = openroad -no_splash -threads $(THREADS) -exit
+
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
