@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image cts route finish gds signoff ci clean FORCE
+        image cts route finish gds views check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -218,6 +218,37 @@ $(BUILD)/%.gds: $(KEYS)/%.gds.key $(BUILD)/layout.lyt
 	@tail -3 $(LOGS)/$*_gds.log
 
 gds: $(BUILD)/6_final.gds
+
+# Block views, one corner a session
+VIEWS := $(BUILD)/views/$(DESIGN).lef
+
+$(KEYS)/views.key: $(BUILD)/6_final.odb FORCE
+	$(call update_key,$(BUILD)/6_final.odb $(SDC) flow/views.tcl tools/tools.mk)
+
+$(VIEWS): $(KEYS)/views.key
+	@echo "views: $(BUILD)/6_final.odb"
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(LOGS)/views_$$corner.log; \
+	done
+
+views: $(VIEWS)
+
+# Insertion delay and skew of clk on the built tree
+check-clock-tree: $(BUILD)/3_cts.def
+	@echo "check-clock-tree: $(BUILD)/3_cts.def"
+	$(TIMING_CHECK) scripts/check_clock_tree.tcl
+
+# The check must fail on the same tree with its cells taken out
+CLOCK_TREE_CASE := tests/cases/unbuffered_clk.tcl
+
+check-clock-tree-case: $(BUILD)/3_cts.def
+	@echo "check-clock-tree-case: $(CLOCK_TREE_CASE)"
+	@if CHECK_CASE=$(CLOCK_TREE_CASE) $(TIMING_CHECK) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_case.log 2>&1; then \
+	  echo "check-clock-tree-case: the check passed an unbuffered clock"; exit 1; \
+	fi
+	@grep 'check: FAIL' $(LOGS)/check_clock_tree_case.log
+	@echo "check-clock-tree-case: failed as it should"
 
 # Whole sign-off on the finished layout
 signoff: $(BUILD)/6_final.gds $(NETLIST)
