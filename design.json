@@ -34,7 +34,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +verilator+error+limit+1000",
+      "+test=backpressure +verilator+error+limit+1000",
+      "+test=unwrap +verilator+error+limit+1000",
+      "+test=limits +verilator+error+limit+1000",
+      "+test=reconfig +verilator+error+limit+1000",
+      "+test=cut +verilator+error+limit+1000",
+      "+test=reset_clk +verilator+error+limit+1000",
+      "+test=reset_apb +verilator+error+limit+1000",
+      "+test=laser_noise +verilator+error+limit+1000",
+      "+test=thru +verilator+error+limit+1000",
+      "+test=backpressure +seed=2 +verilator+error+limit+1000",
+      "+test=thru +seed=3 +verilator+error+limit+1000"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/das_model_pkg.sv",
