@@ -19,6 +19,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Environment
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# Limit slew everywhere to the cells' own default, which also holds the SRAM
+# address and mask pins in place of their 0.04 ns table edge.
+set_max_transition 1.5 [current_design]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
