@@ -32,6 +32,8 @@ foreach sram $srams {
 # Each LEF rings the macro with a thin met4 obstruction that the GDS does not
 # have, and the grid reaches the supply ring through it, so the fence is cut
 # open where the four ring columns leave the macro, 0.6 um clear each side.
+# The LEFs also state no antenna values, so every input gets a gate area of
+# 0.06 um2, or the antenna check would pass nets that break the rule.
 proc cut_box {rect hole} {
   lassign $rect x1 y1 x2 y2
   lassign $hole hx1 hy1 hx2 hy2
@@ -84,10 +86,13 @@ foreach sram $srams {
       continue
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
       set in_obs 0
+    } elseif {[regexp {^(\s*)DIRECTION INPUT ;\s*$} $line -> indent]} {
+      lappend output $line "${indent}ANTENNAGATEAREA 0.06 ;"
+      continue
     }
     lappend output $line
   }
-  set copy $build/views/$sram.lef
+  set copy $build/views/${sram}_open.lef
   set sink [open $copy w]
   puts -nonewline $sink [join $output "\n"]
   close $sink
