@@ -86,9 +86,10 @@ another net along any of the 16 column paths.
      - 0
 
 The sign-off must read the same opened LEFs, so each ``[[macro]]`` entry of
-the sign-off configuration needs the copy that the floorplan writes to
-``build/polaris_das/views/``. That entry has not been added, and the full
-sign-off has not been run.
+the sign-off configuration needs the copy that the floorplan writes as
+``build/polaris_das/views/NAME_open.lef``. The copies also give every SRAM
+input an antenna gate area of 0.06 um2. That entry has not been added, and
+the full sign-off has not been run.
 
 At first D2, D3, U1 and U3 were reached by one column of one net only,
 because a core strap of the other net stood in front of the second column.
