@@ -256,7 +256,11 @@ synchronized flag that the ``clk`` side holds until ``pclk`` acknowledges it,
 so that a reset shorter than a ``pclk`` period is still seen. It then sets the
 sticky ``STATUS.CLK_RESET`` bit, drops a pending commit or snapshot, and
 answers accesses to registers that live in the ``clk`` domain with
-``apb_pslverr`` until the acknowledgement has completed.
+``apb_pslverr`` until the acknowledgement has completed. The acknowledgement
+is the same flush handshake that follows ``presetn``, and it can only
+complete once ``rst_n`` has ended, so ``STATUS.PENDING`` reads 1 (and
+configuration writes are refused) from the moment the reset is seen until
+shortly after it ends. The dropped commit never loads.
 
 ``presetn`` alone resets the bus interface and the commit and snapshot
 control, but not the configuration fields or ``ENABLE``, so the datapath runs
