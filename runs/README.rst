@@ -200,15 +200,53 @@ Runs
      - 0
      - 0 on the grid
      - 2,423,151
+   * - 4
+     - TAPS = 80, ``make place``
+     - placed, early sign-off partial, placed netlist equivalent
+     - +0.806
+     - 0.000
+     - -0.003
+     - 0
+     - 0 on the grid
+     - 2,422,597
 
 Overflow is the global router's, on met1 to met4 with the platform's
 uniform 0.2 adjustment, run on the placed design as an experiment. For runs
-3a, 3e and 3f it is the total of the final congestion report. For 3b to 3d
+3a, 3e, 3f and 4 it is the total of the final congestion report. For 3b to 3d
 it is the count that the router printed last, which can stand above the
 final total. Area is
 the design area with the macros, about 46% of the core in every run. No
-run has reached detailed routing. The DRC entry of run 3f is the router's
-check of the supply wires on the placed design, without signal wires.
+run has reached detailed routing. The DRC entries of runs 3f and 4 are the
+router's check of the supply wires on the placed design, without signal
+wires.
+
+Run 4 is the current state of the flow. Its worst setup paths at the slow
+corner lie in the compressor's multipliers and accumulators and in the laser
+CORDIC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoint
+     - Slack (ns)
+   * - ``u_pulse_compressor.window_phase[1]``
+     - ``u_pulse_compressor.product_ii[7][12]``
+     - 0.81
+   * - ``u_pulse_compressor.acc_re[5][2]``
+     - ``u_pulse_compressor.level[1].sum_re[1][18]``
+     - 0.88
+   * - ``u_pulse_compressor.product_restart``
+     - ``u_pulse_compressor.acc_im[1][17]``
+     - 0.89
+   * - ``u_pulse_compressor.product_ii[3][0]``
+     - ``u_pulse_compressor.acc_re[3][17]``
+     - 0.95
+   * - ``u_laser_phase.u_cordic.y[10][19]``
+     - ``u_laser_phase.u_cordic.y[11][19]``
+     - 0.97
+
+The full list is in ``build/polaris_das/reports/2_place_setup_paths.rpt``.
 
 Records
 -------
