@@ -1,13 +1,14 @@
 Corridor region and the setup repair
 ====================================
 
-With the corridor hard-blocked (run 3a), global routing found its tightest
-spot just east of the corridor above U3:
+With the corridor hard-blocked (run 3a), global routing overflowed by 191
+tracks, and its most crowded gcell, at 118% of capacity, lay just east of the
+corridor above U3 (1614.6, 469.2 um):
 
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 191 tracks on 169 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (1614.6, 469.2) (1642.2, 496.8) um: 118% of what detailed routing can fill
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Total          2659525        396825           14.92%             5 /  3 / 191
 
 That gcell held 150 buf_2, 104 buf_4 and 72 buf_6 repair buffers. Buffers
 that the placer wanted inside the blocked corridor were pushed to its

@@ -1,12 +1,11 @@
 Taps under the corridor
 =======================
 
-With the corridor blocked (run 2b), the taps that tapcell had put in its
-rows stood under the blockage and failed legalization:
+With the corridor blocked (run 2b), the 2,556 taps that tapcell had put in
+its rows stood under the blockage and failed the placement check:
 
 .. code-block:: text
 
-   [WARNING DPL-9532] 2556 of them are fixed and lie under a placement blockage, first TAP_TAPCELL_ROW_237_1_1226.
    [ERROR DPL-0033] detailed placement checks failed during check placement.
 
 Removing those taps let placement pass, but the early sign-off then counted

@@ -5,13 +5,15 @@ Each SRAM has its supply as a ring inside its outline: VSS on met3 and met4
 1.36 um in from every edge, VDD 4.76 um in. The LEF fences the ring with a
 0.14 um obstruction on every side, and met5, the layer the macro expects to
 be fed from, is above the block's top supply layer (met4). The first grid of
-met1 rails and met4 straps therefore stopped at the macro edges and left all
-eight macros floating:
+met1 rails and met4 straps therefore stopped at the macro edges, and the
+grid's own connectivity check found all eight macros cut off from both nets.
+A first hook-up that stopped its VDD columns short of the VDD pin left VSS
+whole and VDD open:
 
 .. code-block:: text
 
-   [WARNING PSM-9098] Cut off from the main part of net VDD: 8 part(s) with 0 cell and 8 block pins.
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 8 part(s) with 0 cell and 8 block pins.
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+   [INFO PSM-0040] All shapes on net VSS are connected.
 
 The fix carries each met4 column of the ring out across the macro edge on
 the side that faces the rows, where it lands on a met3 bar. The bar runs the
