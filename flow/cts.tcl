@@ -14,6 +14,65 @@ proc report_tree {label} {
   }
 }
 
+# Buffer the bare ports
+# Setup repair at placement took out the buffers of a few ports, which
+# then meet logic directly. Each port other than the clocks gets a buffer
+# at its pin unless buffers alone already stand on its net.
+proc port_is_bare {bterm net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+      if {![regexp {__(clk)?buf_} [$driver getName]]} {
+        return 1
+      }
+      continue
+    }
+    incr loads
+    if {[$bterm getIoType] eq "INPUT" && ![regexp {__(clk)?(buf|inv|dlybuf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return [expr {[$bterm getIoType] eq "OUTPUT" && $loads > 0}]
+}
+
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set core [$block getCoreArea]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  if {![port_is_bare $bterm $net]} {
+    continue
+  }
+  set index [llength $buffered]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+  set port_net [odb::dbNet_create $block port_net_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffered [$bterm getName]
+}
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+puts "cts: buffered [llength $buffered] bare ports: $buffered"
+
 # Drop the placement regions
 # Clock and repair cells join no group, so the legalizer keeps them out of
 # both regions. With the regions in place every clock cell of the west half
@@ -28,12 +87,14 @@ foreach region [$block getRegions] {
 }
 
 # Build the trees
-# Inverters take half the delay of a clock buffer at the slow corner, which
-# keeps clk under 3 ns from its pin on the south edge. The skew bound keeps
-# the builder from spending skew on slack.
+# Inverters take half the delay of a clock buffer at the slow corner. Even
+# so the builder pads every branch to match the SRAMs and read capture flops
+# in the far west, 3.2 mm of wire from the clk pin, and reached 3.51 ns with
+# its own slew aim. A sharper aim of 0.18 ns gives fewer padding stages and
+# about 3.1 ns. The skew bound keeps it from spending skew on slack.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 report_cts -out_file $reports/3_cts_tree.rpt
 detailed_placement
@@ -42,11 +103,17 @@ detailed_placement
 # Port budgets now count from the mean clock arrival, which only exists once
 # the tree is built.
 set ::clock_tree_built 1
-tee -variable sdc_messages [list read_sdc $::env(SDC)]
+tee -variable sdc_messages [list read_sdc -mode func $::env(SDC)]
 if {[regexp -all -line {not found|does nothing} $sdc_messages] > 0} {
   puts $sdc_messages
   error "cts: SDC lines match nothing once the tree is built"
 }
+
+# Add the scan shift mode
+# In shift mode presetn reaches the reset synchronizers untouched, and at
+# the slow corner it missed removal by 0.8 ns against the mean pclk arrival.
+# The functional SDC drops that check, so both modes are repaired together.
+source [file dirname [info script]]/shift_mode.tcl
 estimate_parasitics -placement
 report_tree "with the tree built"
 
@@ -56,7 +123,7 @@ report_tree "with the tree built"
 # extracted.
 set hold_margin 0.1
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
@@ -69,11 +136,11 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/3_cts_setup_full.rpt
 report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 -format summary > $reports/3_cts_hold_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format summary > $reports/3_cts_hold_fast.rpt
-foreach corner {slow fast} {
-  set wns [worst_slack -max -corner $corner]
-  set tns [total_negative_slack -max -corner $corner]
-  set hold [worst_slack -min -corner $corner]
-  puts "cts: $corner corner setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns, hold WNS [format %.3f $hold] ns"
+foreach scene {slow fast shift_slow shift_fast} {
+  set wns [worst_slack -max -scene $scene]
+  set tns [total_negative_slack -max -scene $scene]
+  set hold [worst_slack -min -scene $scene]
+  puts "cts: $scene setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns, hold WNS [format %.3f $hold] ns"
 }
 report_design_area
 

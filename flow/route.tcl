@@ -6,35 +6,31 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Read the constraints against the tree
+# Read both modes against the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
+source [file dirname [info script]]/shift_mode.tcl
 
-# Give the SRAM inputs an antenna gate area
-# The SRAM LEFs state no antenna values, so the router's antenna check passes
-# nets into them that break the rule in the GDS. The run-time copies add a
-# gate area of 0.06 um2 to every input pin, and the database takes the same
-# values, since a LEF read again does not replace a loaded macro.
+# Refuse SRAM inputs without an antenna gate area
+# The SRAM LEFs state no antenna values, and the router's antenna check
+# passes nets into a pin without one. The floorplan reads LEF copies that
+# add 0.06 um2 to every input.
 foreach sram $srams {
-  set source [open $sram_dir/lef/$sram.lef]
-  set text [read $source]
-  close $source
-  regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA 0.06 ;" text
-  set copy $build/views/$sram.lef
-  set sink [open $copy w]
-  puts -nonewline $sink $text
-  close $sink
-
-  set master [[ord::get_db] findMaster $sram]
-  set pins 0
-  foreach {match pin area} [regexp -all -inline {PIN (\S+)\s+DIRECTION INPUT ;\s+ANTENNAGATEAREA ([0-9.]+) ;} $text] {
-    set mterm [$master findMTerm $pin]
-    if {![$mterm hasDefaultAntennaModel]} {
-      [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+  set bare {}
+  set inputs 0
+  foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      continue
     }
-    incr pins
+    incr inputs
+    if {![$mterm hasDefaultAntennaModel]} {
+      lappend bare [$mterm getName]
+    }
   }
-  puts "route: $sram has a gate area on $pins input pins ($copy)"
+  if {[llength $bare] > 0} {
+    error "route: $sram inputs without an antenna gate area: [lrange $bare 0 9]"
+  }
+  puts "route: $sram has a gate area on all $inputs signal inputs"
 }
 
 # Route globally
@@ -54,7 +50,7 @@ global_route -congestion_report_file $reports/4_groute_congestion.rpt -verbose
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repair.rpt
@@ -71,8 +67,8 @@ puts "route: $antenna_nets nets break the antenna rules on the global routes"
 # Judge timing on the global routes
 estimate_parasitics -global_routing
 set wns [worst_slack -max -corner slow]
-foreach corner {slow fast} {
-  puts "route: global routes, $corner corner setup WNS [format %.3f [worst_slack -max -corner $corner]] ns, TNS [format %.3f [total_negative_slack -max -corner $corner]] ns, hold WNS [format %.3f [worst_slack -min -corner $corner]] ns"
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "route: global routes, $scene setup WNS [format %.3f [worst_slack -max -scene $scene]] ns, TNS [format %.3f [total_negative_slack -max -scene $scene]] ns, hold WNS [format %.3f [worst_slack -min -scene $scene]] ns"
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $reports/4_groute_setup_paths.rpt
 write_db $build/4_groute.odb
@@ -103,15 +99,13 @@ write_db $build/4_route.odb
 write_def $build/4_route.def
 
 # Time the extracted wires
-# The platform has one set of extraction rules, so both corners read the
+# The platform has one set of extraction rules, so every scene reads the
 # same SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/4_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/4_route.spef
-}
-foreach corner {slow fast} {
-  puts "route: extracted, $corner corner setup WNS [format %.3f [worst_slack -max -corner $corner]] ns, TNS [format %.3f [total_negative_slack -max -corner $corner]] ns, hold WNS [format %.3f [worst_slack -min -corner $corner]] ns"
+read_spef $build/4_route.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  puts "route: extracted, $scene setup WNS [format %.3f [worst_slack -max -scene $scene]] ns, TNS [format %.3f [total_negative_slack -max -scene $scene]] ns, hold WNS [format %.3f [worst_slack -min -scene $scene]] ns"
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $reports/4_route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $reports/4_route_hold_fast.rpt

@@ -1,0 +1,11 @@
+# Polaris-DAS scan shift mode
+
+set shift_sdc [file join [file dirname $::env(SDC)] shift.sdc]
+tee -variable shift_messages [list read_sdc -mode shift $shift_sdc]
+if {[regexp -all -line {not found|does nothing} $shift_messages] > 0} {
+  puts $shift_messages
+  error "shift mode: SDC lines match nothing"
+}
+define_scene shift_slow -mode shift -liberty [list $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$sram_libs]
+define_scene shift_fast -mode shift -liberty [list $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$sram_libs]
+puts "shift mode: $shift_sdc timed at shift_slow and shift_fast"
