@@ -110,8 +110,8 @@ endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
 $(eval $(call stage,2_place,flow/place.tcl $(wildcard flow/scan.tcl),$(BUILD)/1_floorplan.odb))
-$(eval $(call stage,3_cts,flow/cts.tcl,$(BUILD)/2_place.odb))
-$(eval $(call stage,4_route,flow/route.tcl,$(BUILD)/3_cts.odb))
+$(eval $(call stage,3_cts,flow/cts.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/2_place.odb))
+$(eval $(call stage,4_route,flow/route.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/3_cts.odb))
 $(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/4_route.odb))
 
 floorplan: $(BUILD)/1_floorplan.odb
