@@ -533,6 +533,14 @@ module polaris_das_tb;
     samples_sent++;
   endtask
 
+  // Drop adc_valid after every edge, so that a sample is taken once unless
+  // the driver sends the next one at the following falling edge.
+  always @(posedge clk) begin
+    #1;
+    adc_valid = 0;
+    adc_pulse = 0;
+  end
+
   // Idle cycles with junk on the bus; adc_pulse without adc_valid is ignored.
   task automatic adc_idle(int cycles);
     repeat (cycles) begin
@@ -836,6 +844,7 @@ module polaris_das_tb;
     @(negedge clk);
     #1;
     rst_n = 0;
+    note($sformatf("rst_n asserted at cycle %0d", clk_cycle));
     clk_reset_seen = 1;
     model.reset();
     cur_pos = 0;
@@ -1238,6 +1247,39 @@ module polaris_das_tb;
     drain("gauge 255");
     case_done("GAUGE 255 LASER_DELAY 255 CHANNELS 65", e);
 
+    // Zero input drives both CORDICs with (0, 0); SHIFT 0 and 15 at full scale.
+    e = errors;
+    case_start("zero input and SHIFT 0 and 15");
+    cfg = base_config(4, 20, 12, 0);
+    random_coefficients(cfg);
+    load_idle(cfg);
+    sig_amp = 0.0;
+    ref_amp = 0.0;
+    sig_noise = 0.0;
+    ref_noise = 0.0;
+    set_scene(SCENE_CHIRP);
+    pulses(2, 12 * 32, 0);
+    sig_amp = 511.0;
+    ref_amp = 511.0;
+    set_scene(SCENE_RANDOM);
+    pulses(2, 12 * 32, 0);
+    cfg.shift = 15;
+    load_idle(cfg);
+    pulses(2, 12 * 32, 0);
+    sig_amp = 300.0;
+    ref_amp = 400.0;
+    sig_noise = 4.0;
+    ref_noise = 2.0;
+    adc_samples(50, 0);
+    drain("zero and shift");
+    write_ok(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_read(ADDR_CTRL, 32'h1, "CTRL reserved bits");
+    write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_status(status);
+    if (status[31:4] !== 0 || status[STATUS_CLK_RESET] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after writing all ones", status));
+    case_done("zero input and SHIFT 0 and 15", e);
+
     // one pulse of the full 2,560 channels
     e = errors;
     case_start("CHANNELS 2560");
@@ -1491,6 +1533,7 @@ module polaris_das_tb;
         @(posedge rst_n);
         apb_start_now = 1;
         read_status(status);
+        note($sformatf("first access after rst_n: STATUS 0x%01h", status[3:0]));
         if (status[STATUS_CLK_RESET] !== 1'b1) fail("STATUS.CLK_RESET not sticky after rst_n");
         apb_read(ADDR_DROPS, -1, data, err);
         if (err === 1'b0 && data !== 0) fail($sformatf("DROPS %0d right after rst_n", data));
@@ -1644,7 +1687,7 @@ module polaris_das_tb;
     cfg = base_config(8, 32, 32, 2);
     window_coefficients(cfg);
     set_scene(SCENE_FIBER);
-    reset_laser(0.008, 0.0002);
+    reset_laser(0.012, 0.0002);
     rayleigh_amp = 0.0;
     sig_noise = 2.0;
     ref_noise = 2.0;
@@ -1652,7 +1695,7 @@ module polaris_das_tb;
     first = model.next_pulse_id;
     start_theta = laser_theta;
     pulses(6, 32 * 32, 0);
-    travel = laser_theta - start_theta;
+    travel = (laser_theta - start_theta) / 6.0;
     drain("laser noise");
     worst = 0;
     for (int c = 2; c < 32; c++) begin
@@ -1664,7 +1707,7 @@ module polaris_das_tb;
           fail($sformatf("laser noise: channel %0d pulse %0d moved by %0d", c, p, diff));
       end
     end
-    note($sformatf("laser noise: laser moved %.1f rad over the run, worst channel change %0d (2pi = 65536)",
+    note($sformatf("laser noise: laser moved %.1f rad a pulse on average, worst channel change %0d (2pi = 65536)",
                    travel, worst));
     check_counters("laser_noise");
     case_done("laser phase noise on a static fiber", e);
@@ -1678,6 +1721,9 @@ module polaris_das_tb;
     int e;
     int action;
     int length;
+    int actions [8];
+    string action_name [4];
+    action_name = '{"commit in traffic", "gaps and a cut pulse", "rst_n in a pulse", "new scene"};
     e = errors;
     case_start("random traffic with through-bus");
     thru_permille = 700;
@@ -1686,9 +1732,18 @@ module polaris_das_tb;
     reset_laser(0.003, 0.0003);
     bring_up(cfg);
     ready_mode = READY_BURSTS;
-    for (int round = 0; round < 6; round++) begin
-      action = rand_range(0, 3);
-      note($sformatf("thru: round %0d action %0d", round, action));
+
+    // Take every action twice, in a random order.
+    for (int i = 0; i < 8; i++) actions[i] = i % 4;
+    for (int i = 7; i > 0; i--) begin
+      action = rand_range(0, i);
+      length = actions[i];
+      actions[i] = actions[action];
+      actions[action] = length;
+    end
+    for (int round = 0; round < 8; round++) begin
+      action = actions[round];
+      note($sformatf("thru: round %0d: %s", round, action_name[action]));
       case (action)
         0: begin
           cfg = random_config(24);
