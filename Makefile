@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image cts route finish gds views check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        image route-image cts route finish gds views check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -194,6 +194,10 @@ reset-x-case:
 # Layout picture
 image: $(BUILD)/2_place.def
 	DEF=$(BUILD)/2_place.def IMAGE=$(BUILD)/2_place.png $(PICTURE) flow/image.tcl
+
+# Picture of the routed layout for the run records, kept under 300 kB
+route-image: $(BUILD)/6_final.def
+	DEF=$(BUILD)/6_final.def IMAGE=runs/route.png IMAGE_WIDTH=800 $(PICTURE) flow/image.tcl
 
 # GDS of the finished layout, with the cells' and macros' own GDS merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
