@@ -46,10 +46,12 @@ global_route -congestion_report_file $reports/4_groute_congestion.rpt -verbose
 # Repair timing on the global routes
 # The global routes read the worst compressor paths about 0.2 ns later than
 # the placement estimate did, so they are resized here before the router
-# fixes the wires.
+# fixes the wires. Sign-off's extraction put the long scan enable nets 1%
+# over the 1.5 ns slew limit, so slew and load keep a 10% margin.
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
