@@ -357,11 +357,65 @@ slot of a pulse's last channel, and slots with no result for a pulse end
 the queue rules above. Each unit reports ``busy`` while any stage holds a
 sample, bin, slot or event.
 
+Floorplan
+---------
+
+Data flow west to east along the long side: the ADC bus enters on the west
+edge, the laser CORDIC, D1 and the compressor sit in the west, D2, D3 and the
+differential phase in the middle, and the unwrap bank and output queue in
+the east, beside the phase stream pins on the east edge. The macros stand in
+a north and a south row with their pin edges facing the middle band, which
+holds the logic, and D1 and U4 stand in the middle band itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - north
+     - D3, U0, through-bus exit corridor, U1, about 700 um kept free for the
+       ECO's exit pins
+   * - middle band
+     - D1, compressor region, corridor, U4
+   * - south
+     - D2, APB and scan pins, U2, through-bus entry corridor, U3
+
+The through-bus corridor is 200 um wide at the centre and holds only the
+bus's two stages: stage 1 at the entry pins and stage 2 under the north row,
+within reach of both the centred exit and the east third of the north edge.
+Every macro pin edge in use faces a channel of at least 60 um. The orientation
+of each macro and the measured outline are recorded in ``runs/README.rst``.
+
+The outline comes from 46% utilization (standard cells at their scan size,
+taps and macros over the core) at about 1.7:1. With the 80-tap netlist
+(357,896 um2 of standard cells at scan size, 1,994,830 um2 of macros) that
+gives a core of 2,980.80 by 1,754.40 um, 45.97% used once the taps are
+placed, inside a die 11.04 um wider on each side and 10.88 um taller at top
+and bottom.
+
+Power grid
+----------
+
+The grid has met1 rails on every row and met4 straps, VDD and VSS 27.2 um
+apart and repeating every 54.4 um, which reach the SRAMs' supply pins at the
+macro edges. The met4 straps are the block's supply pins. The chip's met5
+straps are taken to run west to east at a 150 um pitch, so the drop analysis
+feeds the block only where they cross the met4 straps. The strap pitch is
+derived in ``runs/power_grid.rst`` for the 3% limit with each SRAM at 6 mW.
+
+Clocking
+--------
+
+The ``clk`` pin enters on the south edge beside the through-bus entry. The
+tree reaches every ``clk`` sink, the 16 SRAM clock pins included, within
+the 3.5 ns insertion delay and 0.6 ns skew that the neighbours' port
+registers need, and is built from inverters, whose stages are shorter than
+clock buffers' at the slow corner. ``pclk`` has its own tree. The design is
+one flat level, so the sign-off's timing is already flat timing and no
+separate flat analysis is needed.
+
 Sizes and margins
 -----------------
-
-The sizes below are derived from the plan and replaced by measured figures
-as the implementation proceeds.
 
 * Channels: 2,560 channels of 32 samples span 81,920 samples, 1.09 ms at
   75 MHz and 112 km at 10.9 m a bin.
@@ -369,7 +423,12 @@ as the implementation proceeds.
   every 32 cycles with ``adc_valid`` always 1. The unwrap bank sees one
   read-modify-write a channel.
 * Compressor: ``TAPS/8`` CMACs, each four 10x4 multipliers; the window holds
-  ``TAPS - 7`` samples of 20 bits (1,140 flops at 64 taps).
+  ``TAPS - 7`` samples of 20 bits (1,460 flops at 80 taps).
+* Cell count: the first synthesis counted 21,449 cells at 64 taps, and each
+  step of 8 taps adds about 1,200. No value from 48 to 80 reaches the
+  36,000 cells first estimated, so ``TAPS`` is 80, the nearest, and the
+  planned size is corrected to the measured 24,026 cells (8,300 registers)
+  of the 80-tap synthesis, before scan, taps and repair.
 * Delay lines: D1 needs ``LASER_DELAY + 1`` words of 256, D2 and D3
   ``GAUGE + 1`` words of 256.
 * Macro read timing: read data appear after the falling edge, so a capture
