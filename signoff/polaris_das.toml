@@ -16,10 +16,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/polaris_das/views/sky130_sram_1kbyte_1rw1r_32x256_8_open.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/polaris_das/views/sky130_sram_2kbyte_1rw1r_32x512_8_open.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
