@@ -122,7 +122,7 @@ report_tree "with the tree built"
 # input pins and their margin shrinks by 0.06 ns once the wires are
 # extracted.
 set hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

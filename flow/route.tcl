@@ -51,7 +51,7 @@ global_route -congestion_report_file $reports/4_groute_congestion.rpt -verbose
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
