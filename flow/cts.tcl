@@ -15,9 +15,9 @@ proc report_tree {label} {
 }
 
 # Buffer the bare ports
-# Setup repair at placement took out the buffers of a few ports, which
-# then meet logic directly. Each port other than the clocks gets a buffer
-# at its pin unless buffers alone already stand on its net.
+# Most ports reach logic directly after placement, and sign-off wants a
+# buffer at every port that switches. Each port other than the clocks gets
+# a buffer at its pin unless buffers alone already stand on its net.
 proc port_is_bare {bterm net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -92,7 +92,6 @@ foreach region [$block getRegions] {
 # in the far west, 3.2 mm of wire from the clk pin, and reached 3.51 ns with
 # its own slew aim. A sharper aim of 0.18 ns gives fewer padding stages and
 # about 3.1 ns. The skew bound keeps it from spending skew on slack.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}

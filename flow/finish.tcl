@@ -6,9 +6,6 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
 # Fill the rows
 set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fillers

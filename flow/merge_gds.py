@@ -4,10 +4,10 @@ import sys
 
 import pya
 
-# Pin shapes of the top's ports come on datatype 16, metal on 20. The DRC
-# and LVS decks look for metal on 20, so a wire that ends on a port would
-# stop short of it.
-METAL_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+# Pin shapes of the top's ports come on datatype 16, metal on 20, for li1
+# to met5. The DRC and LVS decks look for metal on 20, so a wire that ends
+# on a port would stop short of it.
+METAL_LAYERS = (67, 68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 
@@ -40,7 +40,7 @@ def main():
 
     # Copy the port shapes onto the drawing layers
     copied = 0
-    for name, number in METAL_LAYERS.items():
+    for number in METAL_LAYERS:
         pin_index = layout.find_layer(number, PIN_DATATYPE)
         if pin_index is None:
             continue

@@ -34,8 +34,9 @@ foreach sram $srams {
 }
 
 # Route globally
-# Lower layers lose most capacity, since the cells' pins and the rails use
-# met1 and the SRAM pins crowd met2 at the macro edges.
+# The lower layers keep less capacity, because the rows' pins and rails take
+# met1 and much of met2. Without -allow_congestion the router stops the
+# stage on any overflow that it cannot clear.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -75,9 +76,9 @@ foreach scene {slow fast shift_slow shift_fast} {
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary > $reports/4_groute_setup_paths.rpt
 write_db $build/4_groute.odb
 
-# Refuse a layout that detailed routing cannot close
-# Setup that misses by more than 0.3 ns here is not recovered by the router,
-# so the layout goes back to placement instead.
+# Stop on a large setup miss
+# A miss of more than 0.3 ns on the global routes is mended in placement
+# first, before the router spends its time on the layout.
 if {$wns < -0.3} {
   error "route: setup misses by [format %.3f [expr {-$wns}]] ns on the global routes"
 }

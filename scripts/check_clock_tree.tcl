@@ -87,6 +87,17 @@ foreach pin $sinks {
     incr macro_sinks
   }
 }
+
+# Add any SRAM clock pin that the timer does not list as a register
+set sink_names [lmap sink $sinks {get_full_name $sink}]
+foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "name =~ clk*"] {
+    if {[lsearch -exact $sink_names [get_full_name $pin]] < 0} {
+      lappend sinks $pin
+      incr macro_sinks
+    }
+  }
+}
 puts "check: [llength $sinks] sinks of $clock, $macro_sinks of them macro clock pins"
 
 # Find the late arrival of the rising edge at each sink
