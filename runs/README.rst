@@ -209,6 +209,87 @@ Runs
      - 0
      - 0 on the grid
      - 2,422,597
+   * - 5a
+     - placement of run 3c
+     - clock tree of clock buffers, regions kept, 3.63 ns
+     - +0.260
+     - 0.000
+     - +0.076
+     - not run
+     - not run
+     - 2,442,568
+   * - 5b
+     - placement of run 3c
+     - clock tree of inverters, regions dropped, 2.64 ns
+     - +0.252
+     - 0.000
+     - +0.096
+     - not run
+     - not run
+     - 2,440,573
+   * - 5c
+     - placement of run 3c
+     - routed
+     - +0.654
+     - 0.000
+     - +0.116
+     - 0
+     - 950 on the grid
+     - not kept
+   * - 5d
+     - placement of run 3f
+     - routed
+     - +0.591
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 2,436,804
+   * - 5e
+     - ``make``, hold margin 0.1 ns
+     - routed, GDS, sign-off partial
+     - +0.589
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - not kept
+   * - 5f
+     - placement of run 4
+     - routed, clock tree 3.51 ns
+     - +0.577
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - not kept
+   * - 5g
+     - placement of run 4, both modes
+     - routed, GDS, sign-off partial
+     - +0.583
+     - 0.000
+     - +0.103
+     - 0
+     - 0
+     - not kept
+   * - 5h
+     - placement of run 4, repair margin
+     - routed, GDS, sign-off partial
+     - +0.592
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 2,438,249
+   * - 5i
+     - placement of run 4, scan enable repaired
+     - routed, GDS, views, sign-off partial
+     - +0.581
+     - 0.000
+     - +0.104
+     - 0
+     - 0
+     - 2,438,278
 
 Overflow is the global router's, on met1 to met4 with the platform's
 uniform 0.2 adjustment, run on the placed design as an experiment. For runs
@@ -219,6 +300,16 @@ the design area with the macros, about 46% of the core in every run. No
 run has reached detailed routing. The DRC entries of runs 3f and 4 are the
 router's check of the supply wires on the placed design, without signal
 wires.
+
+Runs 5a to 5h take a placement on through the clock tree stage and, from
+5c on, through routing. Their setup and hold figures are timed with the
+clock tree built: at the tree stage on placement estimates, on the global
+routes for run 5c, and on the router's extraction for the routed runs. Hold
+is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
+the routing stage's own global route, with its layer adjustments, and DRC is
+the count of the router's markers. Area is the design area after the tree
+stage. Run 5i is the current state of the routed layout, built with ``make
+finish gds views``.
 
 Run 4 is the current state of the flow. Its worst setup paths at the slow
 corner lie in the compressor's multipliers and accumulators and in the laser
@@ -263,3 +354,9 @@ Records
   half (runs 3d and 3e).
 * ``power_grid.rst``: the strap pitch and the drop at the SRAMs.
 * ``place_refusals.rst``: the faults on which the placement stage stops.
+* ``clock_tree.rst``: the clk tree's insertion delay and skew, the placement
+  regions and the slew aim (runs 5a, 5b, 5f and 5g).
+* ``route.rst``: global and detailed routing, antennas, the hold margin and
+  the final layout and views (runs 5c to 5i).
+* ``signoff_partial.rst``: the shift-mode removal, the bare ports and the
+  slew that a partial sign-off found (runs 5e and 5g to 5i).
