@@ -205,7 +205,9 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-LAYOUT_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+# The cells stream from the kit's own GDS, which the decks take as right.
+# The platform's copy differs from it.
+LAYOUT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # The platform's technology file names its LEF relative to the DEF, which
 # would drop the vias of a DEF from this build folder, so give absolute paths.
@@ -214,7 +216,7 @@ $(BUILD)/layout.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(KEYS)/%.gds.key: $(BUILD)/%.def FORCE
-	$(call update_key,$(BUILD)/$*.def flow/merge_gds.py tools/tools.mk)
+	$(call update_key,$(BUILD)/$*.def $(LAYOUT_GDS) flow/merge_gds.py tools/tools.mk)
 
 $(BUILD)/%.gds: $(KEYS)/%.gds.key $(BUILD)/layout.lyt
 	@echo "gds: $@"
