@@ -75,7 +75,7 @@ module diff_phase (
 
   // event chains
   logic [SLOT_W-1:0] slot_stage [1:SLOT_STAGES];
-  logic              compute_stage [1:COMPUTE_STAGES];
+  logic [COMPUTE_STAGES:1] compute_stage;
 
   // shared multiplier
   logic signed [15:0] mul_a;
