@@ -17,7 +17,9 @@ proc report_tree {label} {
 # Buffer the bare ports
 # Most ports reach logic directly after placement, and sign-off wants a
 # buffer at every port that switches. Each port other than the clocks gets
-# a buffer at its pin unless buffers alone already stand on its net.
+# a buffer at its pin unless buffers alone already stand on its net. The
+# port keeps its own net, with only the buffer on it, because the netlist
+# writer joins any net that bears a port's name to that port.
 proc port_is_bare {bterm net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -49,18 +51,18 @@ foreach bterm [$block getBTerms] {
   }
   set index [llength $buffered]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_net_$index]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $port_net
+  set logic_net [odb::dbNet_create $block port_logic_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm X] connect $net
+  }
   set pin [$bterm getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
