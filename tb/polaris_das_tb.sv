@@ -1414,6 +1414,7 @@ module polaris_das_tb;
 
   task automatic test_cut();
     das_config_t cfg;
+    das_config_t next;
     int e;
     e = errors;
     case_start("cut short after a gap in adc_valid");
@@ -1460,8 +1461,28 @@ module polaris_das_tb;
     warm_up();
     pulses(2, 30 * 32, 0);
     drain("disable");
-    check_counters("cut");
     case_done("disable in mid-pulse", e);
+
+    // Disable right after a channel completes with a commit pending. The
+    // channels still in the pipeline must finish on the old set.
+    e = errors;
+    case_start("disable with a commit pending");
+    next = base_config(5, 40, 30, 5);
+    random_coefficients(next);
+    fork
+      commit_in_pulse(next, 60);
+      adc_pulse_run(15 * 32, 0);
+    join
+    set_enable(0);
+    wait_commit_done(400);
+    adc_idle(300);
+    check_drained("disable with commit");
+    set_enable(1);
+    warm_up();
+    pulses(2, 30 * 32, 0);
+    drain("disable with commit");
+    check_counters("cut");
+    case_done("disable with a commit pending", e);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1752,6 +1773,7 @@ module polaris_das_tb;
             commit_in_pulse(cfg, 40);
             adc_pulse_run(length, 30);
           join
+          adc_samples(30, 0);
           pulses(2, cfg.channels * 32, 30);
           wait_commit_done(400);
         end
