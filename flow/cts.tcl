@@ -71,7 +71,12 @@ foreach bterm [$block getBTerms] {
   lappend buffered [$bterm getName]
 }
 global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep the cells with npc at their edges apart
+# conb_1 and and2_0 abutting some neighbours (o21ai_0, o21ai_1) break npc.2
+# in the DRC deck, so both get a site of room on each side before every
+# legalization.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 puts "cts: buffered [llength $buffered] bare ports: $buffered"
 

@@ -37,7 +37,7 @@ foreach sram $srams {
 # The lower layers keep less capacity, because the rows' pins and rails take
 # met1 and much of met2. Without -allow_congestion the router stops the
 # stage on any overflow that it cannot clear.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
