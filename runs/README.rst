@@ -290,6 +290,24 @@ Runs
      - 0
      - 0
      - 2,438,278
+   * - 5j
+     - placement of run 4, output ports on their own nets
+     - routed, GDS, views, sign-off partial
+     - +0.581
+     - 0.000
+     - +0.104
+     - 0
+     - 0
+     - 2,438,278
+   * - 5k
+     - new RTL and placement, and2_0 padded
+     - routed, GDS, views
+     - +0.755
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 2,436,335
 
 Overflow is the global router's, on met1 to met4 with the platform's
 uniform 0.2 adjustment, run on the placed design as an experiment. For runs
@@ -308,7 +326,7 @@ routes for run 5c, and on the router's extraction for the routed runs. Hold
 is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
 the routing stage's own global route, with its layer adjustments, and DRC is
 the count of the router's markers. Area is the design area after the tree
-stage. Run 5i is the current state of the routed layout, built with ``make
+stage. Run 5k is the current state of the routed layout, built with ``make
 finish gds views``.
 
 Run 4 is the current state of the flow. Its worst setup paths at the slow
@@ -357,6 +375,6 @@ Records
 * ``clock_tree.rst``: the clk tree's insertion delay and skew, the placement
   regions and the slew aim (runs 5a, 5b, 5f and 5g).
 * ``route.rst``: global and detailed routing, antennas, the hold margin and
-  the final layout and views (runs 5c to 5i).
-* ``signoff_partial.rst``: the shift-mode removal, the bare ports and the
-  slew that a partial sign-off found (runs 5e and 5g to 5i).
+  the final layout and views (runs 5c to 5k).
+* ``signoff_partial.rst``: the shift-mode removal, the bare ports, the
+  slew and the npc spacing that sign-off found (runs 5e and 5g to 5k).

@@ -110,9 +110,18 @@ own skew figure at 0.19 ns.
      - 3.054
      - 0.221
      - 1.265
+   * - 5k, routed
+     - clkinv_4/8/16
+     - dropped
+     - 0.18
+     - 3.139
+     - 0.321
+     - 1.275
 
 Runs 5a, 5b, 5f and 5g are timed on placement estimates, and the routed
-row on the router's extraction. Run 5i has the same tree as run 5g. Note
+rows on the router's extraction. Run 5i has the same tree as run 5g, and
+run 5k was built on new RTL and a new placement (3.185 ns and 0.170 ns on
+its placement estimates). Note
 that the builder's depth moved from 10 to 18 levels between two placements
 with the same settings, so a new placement can bring the tree back near the
 limit. Check every new placement with ``make check-clock-tree``.

@@ -7,7 +7,7 @@ the result is judged before detailed routing starts: no overflow, and setup
 within 0.3 ns of met at the slow corner. The stage stops otherwise and
 leaves ``build/polaris_das/4_groute.odb`` for a restart. You can build the
 routed layout with ``make route`` and the final one with ``make finish
-gds``. The picture of run 5i is ``route.png`` in this folder, and ``make
+gds``. The picture of run 5k is ``route.png`` in this folder, and ``make
 route-image`` draws it again from the final DEF.
 
 Global routing
@@ -81,17 +81,24 @@ ended with no marker:
      - +0.409
      - 0
      - 0
-   * - 5i
+   * - 5i, 5j
      - +0.581
      - +0.104
      - +0.412
+     - 0
+     - 0
+   * - 5k
+     - +0.755
+     - +0.088
+     - +0.433
      - 0
      - 0
 
 Timing in the table comes from the router's extraction, with the platform's
 single set of rules for every corner. Run 5d repaired hold to 0.05 ns, and
 the ADC capture flops at the input pins lost 0.06 ns of it once the wires
-were extracted, so every later run repairs hold to 0.1 ns.
+were extracted, so every later run repairs hold to 0.1 ns. Run 5k still
+ends at +0.088 ns at the fast corner after extraction.
 
 Final layout and views
 ----------------------
@@ -130,4 +137,4 @@ Not checked
 The platform's extraction rules are not sky130's calibre rules that sign-off
 uses, so the slack above can differ from sign-off's by tens of
 picoseconds. The views were written but not read back at a chip level. KLayout
-DRC and Magic LVS have not been run on the GDS.
+DRC and Magic LVS ran on run 5j only (see ``signoff_partial.rst``).

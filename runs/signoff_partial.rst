@@ -6,8 +6,8 @@ The first routed layout from ``make`` (run 5e) was checked with::
    signoff run signoff/polaris_das.toml --only slack,clocks,electrical,antenna,routing
 
 Routing, antennas and clocks passed, and three faults came to light that the
-flow's own reports did not show. Runs 5g to 5i were checked the same way
-after each fix. Run 5i passed all five groups and the macros check.
+flow's own reports did not show. Runs 5g to 5j were checked the same way
+after each fix.
 
 Removal in the shift mode
 -------------------------
@@ -35,6 +35,20 @@ covered most inputs by chance, and setup repair takes buffers out where it
 gains. The tree stage now puts a buf_2 at the pin of every port other than
 the clocks whose net holds more than buffers, 325 of them on the run 4
 placement, and setup repair keeps its buffers (``-skip_buffer_removal``).
+
+The first version moved each output port onto a new net and left the old
+net with the port's name. The DEF was right, but the netlist writer joins a
+net of a port's name to that port, and a whole sign-off of run 5h read the
+final netlist with every output buffer looped on itself:
+
+.. code-block:: text
+
+   fail loop: 100 combinational loops not listed under [[allow]] what = "loop": (antbuf3822, port_buffer_55), ...
+   fail outputs: 100 of 209 outputs differ from the synthesised netlist: apb_pready, phase_last, phase_valid, ...
+
+The port now keeps its own net with only the buffer on it, and the logic
+moves to the new net (run 5j). The structure, equivalence and RTL checks
+then passed on the final netlist.
 
 Slew
 ----
@@ -95,6 +109,26 @@ functional mode and sets their case analysis again afterwards (run 5i).
 In run 5e the configuration did not yet list the SRAM address and mask
 pins, so sign-off held them to their 0.04 ns table edge.
 
+Npc spacing
+-----------
+
+Run 5j was also checked with ``drc`` and ``lvs`` added. LVS passed, and the
+kit's deck found two markers:
+
+.. code-block:: text
+
+   fail rule/npc.2: 2 of 'npc.2 : min. npc spacing ...' at (236.06, 534.72) in polaris_das, (27.22, 638.04) in polaris_das
+
+In the GDS, an and2_0 abutted an o21ai_1 at the first place and an o21ai_0
+at the second, and the npc of the two cells stood 0.16 um apart. Note that
+another make of new RTL had rewritten the DEF and database while this run
+read them, so that only its drc and lvs items, which read the GDS streamed
+from run 5j, are sure to belong to run 5j. The tree and routing stages now
+pad and2_0 by a site on each side, as they do conb_1 (run 5k). No and2_0
+then abuts another cell, and a spacing check of the merged npc
+(95/20) in the run 5k GDS finds no pair under 0.27 um. The deck itself was
+not run again on run 5k.
+
 Run 5i was checked with a copy of the configuration whose two ``[[macro]]``
 entries add ``lef = "build/polaris_das/views/NAME_open.lef"``. With that,
 the antenna check also covers the SRAM inputs and passed, and the macros
@@ -104,5 +138,7 @@ Not checked
 -----------
 
 The runs before 5i could not have their SRAM inputs checked for antennas,
-because the configuration names no LEF for the macros. Power, IR drop, DRC,
-LVS and the logic checks were not run on these layouts.
+because the configuration named no LEF for the macros. Run 5k, the current
+layout, has had no sign-off run of its own: its routing, timing and clock
+figures come from the flow and the clock check only. Power, IR drop and the
+simulations of the final netlist were not run on any of these layouts.
