@@ -1527,14 +1527,12 @@ module polaris_das_tb;
         apb_read(ADDR_PULSES, 1, data, err);
         apb_write(ADDR_SNAPSHOT, 1, 1, err);
         apb_write(ADDR_COMMIT, 1, 1, err);
-        polls = 0;
+        // The dropped commit is followed by the flush handshake, which can
+        // only end after rst_n, so PENDING stays 1 and writes are refused.
         read_status(status);
-        while (status[STATUS_PENDING] !== 1'b0 && polls < 20) begin
-          read_status(status);
-          polls++;
-        end
-        if (status[STATUS_PENDING] !== 1'b0)
-          fail($sformatf("cycle %0d: STATUS.PENDING still 1 while rst_n is asserted, pending commit not dropped", clk_cycle));
+        if (status[STATUS_PENDING] !== 1'b1)
+          fail($sformatf("cycle %0d: STATUS.PENDING fell while rst_n is asserted, before the flush", clk_cycle));
+        apb_write(ADDR_GAUGE, 32'(next.gauge), 1, err);
       end
     join
     case_done("rst_n alone with a commit pending", e);
@@ -1560,6 +1558,13 @@ module polaris_das_tb;
         if (err === 1'b0 && data !== 0) fail($sformatf("DROPS %0d right after rst_n", data));
       end
     join
+    polls = 0;
+    read_status(status);
+    while (status[STATUS_PENDING] !== 1'b0 && polls < 40) begin
+      read_status(status);
+      polls++;
+    end
+    if (status[STATUS_PENDING] !== 1'b0) fail("flush after rst_n did not complete");
     check_drained("after rst_n");
     repeat (20) @(negedge pclk);
     check_counters("idle after rst_n");
