@@ -314,8 +314,8 @@ uniform 0.2 adjustment, run on the placed design as an experiment. For runs
 3a, 3e, 3f and 4 it is the total of the final congestion report. For 3b to 3d
 it is the count that the router printed last, which can stand above the
 final total. Area is
-the design area with the macros, about 46% of the core in every run. No
-run has reached detailed routing. The DRC entries of runs 3f and 4 are the
+the design area with the macros, about 46% of the core in every run. Runs 1
+to 4 stop at placement. The DRC entries of runs 3f and 4 are the
 router's check of the supply wires on the placed design, without signal
 wires.
 
