@@ -259,13 +259,14 @@ check-clock-tree-case: $(BUILD)/3_cts.def
 # Whole sign-off on the finished layout
 signoff: $(BUILD)/6_final.gds $(NETLIST)
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG)
+	$(MAKE) --no-print-directory check-floorplan check-clock-tree scan-shift reset-x
 
 # Lock, design, bench and mutants from the sources alone
 function:
-	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Continuous integration, every step run and the failures listed at the end
-CI_STEPS := function place eqcheck early check-floorplan check-floorplan-case
+CI_STEPS := function place eqcheck early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case
 
 ci: tools
 	@failed=""; \

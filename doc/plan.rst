@@ -435,3 +435,14 @@ Sizes and margins
   flop at the macro pins has half a period (6.67 ns) less the access time.
   The macros have a typical Liberty view only, so figures that rest on them
   carry a 10% derate and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 39c9643, once the whole sign-off of the routed
+layout (run 5k) called for no further RTL change. The synthesized netlist
+then holds 23,965 cells (8,300 registers) and 2,300,795 um2 with the eight
+SRAMs, 357,896 um2 of it standard cells at their scan size. At 46%
+utilization and 1.7:1 that gives the core of 2,980.80 by 1,754.40 um given
+under *Floorplan*, and the outline is fixed from here on. Later RTL changes
+need a reason from a report, a review or a failing test.
