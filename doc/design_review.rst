@@ -82,7 +82,7 @@ First review
      - medium, rejected for the lock
      - A script of the project's own measures every ``clk`` sink, the
        macros' clock pins included, at both corners.
-     - clock check script at every clock-tree run (not built yet)
+     - clock check script (``make check-clock-tree``) at every clock-tree run
    * - R10
      - The south row left U4's west-edge pins no channel.
      - medium
