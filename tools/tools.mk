@@ -17,9 +17,9 @@ SIM = poppy sim --threads $(THREADS) --seed 1 --top $(1) $(2)
 PNR = laypnr -no_splash -threads $(THREADS) -exit
 
 # Equivalence: name, netlist, synthesis stages, optional "scan"
-EQCHECK = tools/eqcheck.sh
-EQCHECK_FILES = tools/eqcheck.sh tools/eqcheck.yaml.in
-EQCHECK_NETLIST = $(PNR) tools/write_netlist.tcl
+EQUIV = tools/eqcheck.sh
+EQUIV_FILES = tools/eqcheck.sh tools/eqcheck.yaml.in
+EQUIV_NETLIST = $(PNR) tools/write_netlist.tcl
 
 # Sign-off
 SIGNOFF = signoff run -j $(THREADS)
