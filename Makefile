@@ -17,7 +17,7 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tools function lint sim synth taps floorplan place early eqcheck eqcheck-synth eqcheck-place \
+.PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
         image route-image cts route finish gds views check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
@@ -131,29 +131,29 @@ early: $(BUILD)/2_place.def
 # Equivalence of the synthesized and the last stage's netlists with the RTL
 LAST_STAGE := 2_place
 
-eqcheck: eqcheck-synth eqcheck-place
+equiv: equiv-synth equiv-place
 
-eqcheck-synth: $(BUILD)/eqcheck/synth.pass
-eqcheck-place: $(BUILD)/eqcheck/$(LAST_STAGE).pass
+equiv-synth: $(BUILD)/equiv/synth.pass
+equiv-place: $(BUILD)/equiv/$(LAST_STAGE).pass
 
-$(KEYS)/eqcheck-synth.key: $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(NETLIST) $(EQCHECK_FILES))
+$(KEYS)/equiv-synth.key: $(NETLIST) FORCE
+	$(call update_key,design.json $(RTL) $(NETLIST) $(EQUIV_FILES))
 
-$(BUILD)/eqcheck/synth.pass: $(KEYS)/eqcheck-synth.key
+$(BUILD)/equiv/synth.pass: $(KEYS)/equiv-synth.key
 	@mkdir -p $(@D)
-	$(EQCHECK) synth $(NETLIST) $(BUILD)/synth/stages
+	$(EQUIV) synth $(NETLIST) $(BUILD)/synth/stages
 	@touch $@
 
 $(BUILD)/$(LAST_STAGE).v: $(BUILD)/$(LAST_STAGE).odb
 	@echo "netlist: $@"
-	@DB=$< OUT=$@ $(EQCHECK_NETLIST) > $(LOGS)/$(LAST_STAGE)_netlist.log 2>&1 || { tail -20 $(LOGS)/$(LAST_STAGE)_netlist.log; exit 1; }
+	@DB=$< OUT=$@ $(EQUIV_NETLIST) > $(LOGS)/$(LAST_STAGE)_netlist.log 2>&1 || { tail -20 $(LOGS)/$(LAST_STAGE)_netlist.log; exit 1; }
 
-$(KEYS)/eqcheck-place.key: $(BUILD)/$(LAST_STAGE).v $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) $(EQCHECK_FILES))
+$(KEYS)/equiv-place.key: $(BUILD)/$(LAST_STAGE).v $(NETLIST) FORCE
+	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) $(EQUIV_FILES))
 
-$(BUILD)/eqcheck/$(LAST_STAGE).pass: $(KEYS)/eqcheck-place.key
+$(BUILD)/equiv/$(LAST_STAGE).pass: $(KEYS)/equiv-place.key
 	@mkdir -p $(@D)
-	$(EQCHECK) $(LAST_STAGE) $(BUILD)/$(LAST_STAGE).v $(BUILD)/synth/stages scan
+	$(EQUIV) $(LAST_STAGE) $(BUILD)/$(LAST_STAGE).v $(BUILD)/synth/stages scan
 	@touch $@
 
 # Floorplan and scan targets on the placed design
@@ -266,7 +266,7 @@ function:
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Continuous integration, every step run and the failures listed at the end
-CI_STEPS := function place eqcheck early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case
+CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case
 
 ci: tools
 	@failed=""; \
