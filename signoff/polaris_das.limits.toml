@@ -105,3 +105,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_channel"
 max = 32.0
+
+# outline fixed at RTL freeze: 46% utilization at 1.7:1 from the frozen
+# netlist, a die of about 3,003 x 1,776 um
+[[goal]]
+figure = "die_area_um2"
+min = 5325000.0
+max = 5340000.0
