@@ -36,12 +36,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set sized_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set sized_height [expr {$row_height * round($core_area / $sized_width / $row_height)}]
 puts "floorplan: standard cells [format %.0f $cell_area] um2 with $flops flops at scan size"
 puts "floorplan: macros [format %.0f $macro_area] um2"
 puts "floorplan: core = (cells + macros x (1 - $tap_share)) / ($utilization - $tap_share) = [format %.0f $core_area] um2"
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um after snapping to sites and rows"
+puts "floorplan: sized core [format %.2f $sized_width] x [format %.2f $sized_height] um after snapping to sites and rows"
+
+# Keep the outline of RTL freeze
+# The sizing above gave this core for the frozen netlist. The outline is part
+# of the specification from then on, so the sizing is only reported.
+set core_width 2980.34
+set core_height 1754.40
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, fixed at RTL freeze"
 
 # Make the die and rows
 set margin_x [expr {24 * $site_width}]
@@ -240,39 +247,76 @@ set box_north [on_rows [expr {$margin_y + $band_middle + $box_height / 2.0}] up]
 add_region compressor INCLUSIVE [list [list $box_west $box_south $box_east $box_north]] $compressor_cells
 puts "floorplan: compressor [format %.0f $compressor_area] um2 in [format %.0f [expr {$box_east - $box_west}]] x [format %.0f [expr {$box_north - $box_south}]] um"
 
-# List the pin orders
-# Each list runs west to east on the north and south edges and south to
-# north on the west and east edges.
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
+# Read the pin order
+# The file lists groups of pins with their edge, layer and stretch in die
+# coordinates. Every port must appear exactly once.
+set pin_order_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.txt"}]
+proc expand_pins {words} {
+  set pins {}
+  foreach word $words {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> name first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set i $first} {$i != $last + $step} {incr i $step} {
+        lappend pins "$name\[$i\]"
+      }
+    } else {
+      lappend pins $word
+    }
   }
-  return $bits
+  return $pins
 }
-set adc_pins [concat adc_valid adc_pulse [bus adc_sig_i 10] [bus adc_sig_q 10] [bus adc_ref_i 10] [bus adc_ref_q 10]]
-set phase_pins [concat phase_ready phase_valid phase_last [bus phase_channel 12] [bus phase_data 32]]
-set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
-  [bus apb_prdata 32] apb_pready apb_pslverr]
-set scan_pins [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
-set clock_pins {rst_n clk}
-set entry_pins [concat thru_in_valid [bus thru_in_data 128]]
-set exit_pins [concat thru_out_valid [bus thru_out_data 128]]
+set pin_groups {}
+set stream [open $pin_order_file]
+while {[gets $stream line] >= 0} {
+  regsub {#.*$} $line {} line
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[string is space [string index $line 0]]} {
+    if {[llength $pin_groups] == 0} {
+      error "floorplan: $pin_order_file continues a group before the first"
+    }
+    set group [lindex $pin_groups end]
+    lset group 4 [concat [lindex $group 4] [expand_pins $line]]
+    lset pin_groups end $group
+    continue
+  }
+  lassign $line edge layer from to
+  if {$edge ni {north south east west} || $layer ni {met2 met3} || ![string is double -strict $from] || ![string is double -strict $to]} {
+    error "floorplan: $pin_order_file: cannot read '$line'"
+  }
+  lappend pin_groups [list $edge $layer $from $to [expand_pins [lrange $line 4 end]]]
+}
+close $stream
 
-# Spread a list of pins over a stretch of one edge, on tracks
-proc place_edge {pins edge from to} {
+# Check that every port is listed once
+array set listed {}
+foreach group $pin_groups {
+  foreach pin [lindex $group 4] {
+    if {[info exists listed($pin)]} {
+      error "floorplan: $pin is listed twice in $pin_order_file"
+    }
+    set listed($pin) 1
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![info exists listed($name)]} {
+    error "floorplan: port $name is missing from $pin_order_file"
+  }
+  unset listed($name)
+}
+if {[array size listed] > 0} {
+  error "floorplan: $pin_order_file lists pins that are not ports: [lsort [array names listed]]"
+}
+
+# Spread a group of pins over its stretch, on tracks
+proc place_edge {pins edge layer from to} {
   global die_width die_height
   set count [llength $pins]
   set step [expr {($to - $from) / double($count)}]
-  if {$edge in {north south}} {
-    set layer met2
-    set pitch 0.46
-    set offset 0.23
-  } else {
-    set layer met3
-    set pitch 0.68
-    set offset 0.34
-  }
+  set pitch [dict get {met2 0.46 met3 0.68} $layer]
+  set offset [expr {$pitch / 2.0}]
   set index 0
   foreach pin $pins {
     set along [expr {$from + ($index + 0.5) * $step}]
@@ -286,24 +330,14 @@ proc place_edge {pins edge from to} {
     place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
     incr index
   }
-  puts "floorplan: $count pins on the $edge edge from [format %.1f $from] to [format %.1f $to] um"
+  puts "floorplan: $count pins on the $edge edge from [format %.2f $from] to [format %.2f $to] um on $layer"
 }
 
 # Place the pins
-# The ADC bus enters the middle band between D2 and D3, and the phase
-# stream leaves beside U4. The APB and scan pins use the gap between D2 and
-# U2, and clk and rst_n sit just west of the through-bus entry.
-set gap_west [expr {$margin_x + $small_width + $halo}]
-set gap_east [expr {$margin_x + $corridor_west - $large_width - $halo}]
-set entry_west [expr {$x1 + 10.0}]
-set entry_east [expr {$x2 - 10.0}]
-set middle_y [expr {$margin_y + $band_middle}]
-place_edge $adc_pins west [expr {$middle_y - 100.0}] [expr {$middle_y + 100.0}]
-place_edge $phase_pins east [expr {$middle_y - 120.0}] [expr {$middle_y + 120.0}]
-place_edge [concat $apb_pins $scan_pins] south $gap_west $gap_east
-place_edge $clock_pins south $x1 $entry_west
-place_edge $entry_pins south $entry_west $entry_east
-place_edge $exit_pins north $entry_west $entry_east
+foreach group $pin_groups {
+  lassign $group edge layer from to pins
+  place_edge $pins $edge $layer $from $to
+}
 
 # Insert taps by the platform rule
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -tap_prefix TAP_
