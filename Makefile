@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image route-image cts route finish gds views check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        image route-image cts route finish gds pins views check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -108,11 +108,13 @@ $(BUILD)/$(1).odb: $(KEYS)/$(1).key
 $(BUILD)/$(1).def: $(BUILD)/$(1).odb
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/pin_order.txt $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
 $(eval $(call stage,2_place,flow/place.tcl $(wildcard flow/scan.tcl),$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_cts,flow/cts.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/2_place.odb))
 $(eval $(call stage,4_route,flow/route.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/3_cts.odb))
 $(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/4_route.odb))
+
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
@@ -172,21 +174,23 @@ check-floorplan-case: $(BUILD)/2_place.def
 	@grep 'check: FAIL' $(LOGS)/check_floorplan_case.log
 	@echo "check-floorplan-case: failed as it should"
 
-# Scan shift on the last stage's netlist, and four-state reset on the RTL and
-# the synthesized netlist, each with a case that must fail
+# Scan shift on a layout netlist, and four-state reset on the RTL, the
+# synthesized netlist and a layout netlist, each with a case that must fail.
+# CI checks the placed netlist, and make signoff the final one.
 CHECKS ?= $(BUILD)/checks
+CHECK_STAGE ?= $(LAST_STAGE)
 SCAN_CASE := tests/cases/scan_skip_flop.rule
 RESET_CASE := tests/cases/phase_valid_no_reset.patch
 export CHECKS
 
-scan-shift: $(BUILD)/$(LAST_STAGE).v
+scan-shift: $(BUILD)/$(CHECK_STAGE).v
 	SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $<
 
-scan-shift-case: $(BUILD)/$(LAST_STAGE).v
+scan-shift-case: $(BUILD)/$(CHECK_STAGE).v
 	SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $< --case $(SCAN_CASE)
 
-reset-x: $(NETLIST)
-	SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) scripts/reset_x.sh
+reset-x: $(NETLIST) $(BUILD)/$(CHECK_STAGE).v
+	SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) LAYOUT_NETLIST=$(BUILD)/$(CHECK_STAGE).v scripts/reset_x.sh
 
 reset-x-case:
 	SIM_COMMAND='$(call SIM,reset_x_tb,)' scripts/reset_x.sh --case $(RESET_CASE)
@@ -224,6 +228,15 @@ $(BUILD)/%.gds: $(KEYS)/%.gds.key $(BUILD)/layout.lyt
 	@tail -3 $(LOGS)/$*_gds.log
 
 gds: $(BUILD)/6_final.gds
+
+# Pin table of the final layout, for integration
+PIN_TABLE := $(BUILD)/pin_table.csv
+
+$(PIN_TABLE): $(BUILD)/6_final.odb flow/pin_table.tcl
+	@DB=$< TABLE=$@ $(PNR) flow/pin_table.tcl > $(LOGS)/pin_table.log 2>&1 || { tail -20 $(LOGS)/pin_table.log; exit 1; }
+	@grep '^pins:' $(LOGS)/pin_table.log
+
+pins: $(PIN_TABLE)
 
 # Block views, one corner a session
 VIEWS := $(BUILD)/views/$(DESIGN).lef

@@ -28,6 +28,11 @@ proc pin_net {inst pin} {
   return $net
 }
 
+proc has_reset {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
+}
+
 proc is_scan_flop {inst} {
   return [regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]
 }
@@ -306,6 +311,24 @@ proc scan_stitch {} {
         lappend order [dict get $pairs $inst]
       }
     }
+
+    # End the chain on a flop with a reset
+    # The last flop drives scan_out, so a flop that the resets clear keeps
+    # scan_out known after reset in the functional mode. The nearest such flop
+    # to the chain's end moves there, leaving the synchronizer stages in place.
+    set last -1
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {[has_reset $inst] && ![dict exists $pairs $inst] && $inst ni $seconds} {
+        set last $index
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan: chain $chain has no flop with a reset to end on"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $order {
       set scan_data [$inst findITerm SCD]
@@ -314,7 +337,7 @@ proc scan_stitch {} {
       set previous [pin_net $inst Q]
     }
     drive_scan_out [$block findBTerm "scan_out\[$chain\]"] $previous
-    puts "scan: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "scan: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName] ([[[lindex $order end] getMaster] getName])"
     incr chain
   }
 }

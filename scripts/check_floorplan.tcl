@@ -523,8 +523,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set domains [lsort -unique $domains]
   set last_name [expr {$last eq "" ? "" : [$last getName]}]
   set first_stage [regexp {\Wstage1(\$.*)?$} $last_name]
-  set good [expr {$broken eq "" && $ended eq "scan_out\[$chain\]" && $domains eq [list $wanted] && !$first_stage}]
-  report $good "chain $chain" "$length flops on [join $domains {, }], scan_in\[$chain\] to [expr {$ended eq {} ? {nowhere} : $ended}] $broken"
+  set reset_end [expr {$last ne "" && ([[$last getMaster] findMTerm RESET_B] ne "NULL" || [[$last getMaster] findMTerm SET_B] ne "NULL")}]
+  set good [expr {$broken eq "" && $ended eq "scan_out\[$chain\]" && $domains eq [list $wanted] && !$first_stage && $reset_end}]
+  report $good "chain $chain" "$length flops on [join $domains {, }], scan_in\[$chain\] to [expr {$ended eq {} ? {nowhere} : $ended}], last flop [expr {$reset_end ? {with} : {without}}] a reset $broken"
   incr chained $length
   if {$chain < 7} {
     lappend lengths $length

@@ -101,8 +101,23 @@ else
   failed=1
 fi
 
+# Check the layout netlist, whose scan chains drive scan_out
+checked="RTL and netlist"
+if [[ -n ${LAYOUT_NETLIST:-} ]]; then
+  if [[ ! -f $LAYOUT_NETLIST ]]; then
+    echo "reset-x: layout: FAIL: $LAYOUT_NETLIST is missing"
+    failed=1
+  elif run layout -DFUNCTIONAL -DUNIT_DELAY= "${cell_models[@]}" "${macro_models[@]}" "$LAYOUT_NETLIST" "$BENCH"; then
+    echo "reset-x: layout: pass"
+  else
+    echo "reset-x: layout: FAIL"
+    failed=1
+  fi
+  checked="RTL, netlist and layout netlist"
+fi
+
 if [[ $failed -ne 0 ]]; then
   echo "reset-x: FAIL"
   exit 1
 fi
-echo "reset-x: PASS, RTL and netlist"
+echo "reset-x: PASS, $checked"
