@@ -247,96 +247,13 @@ set box_north [on_rows [expr {$margin_y + $band_middle + $box_height / 2.0}] up]
 add_region compressor INCLUSIVE [list [list $box_west $box_south $box_east $box_north]] $compressor_cells
 puts "floorplan: compressor [format %.0f $compressor_area] um2 in [format %.0f [expr {$box_east - $box_west}]] x [format %.0f [expr {$box_north - $box_south}]] um"
 
-# Read the pin order
-# The file lists groups of pins with their edge, layer and stretch in die
-# coordinates. Every port must appear exactly once.
+# Place the pins by the pin order
+source [file dirname [info script]]/pin_order.tcl
 set pin_order_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.txt"}]
-proc expand_pins {words} {
-  set pins {}
-  foreach word $words {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> name first last]} {
-      set step [expr {$last >= $first ? 1 : -1}]
-      for {set i $first} {$i != $last + $step} {incr i $step} {
-        lappend pins "$name\[$i\]"
-      }
-    } else {
-      lappend pins $word
-    }
-  }
-  return $pins
-}
-set pin_groups {}
-set stream [open $pin_order_file]
-while {[gets $stream line] >= 0} {
-  regsub {#.*$} $line {} line
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  if {[string is space [string index $line 0]]} {
-    if {[llength $pin_groups] == 0} {
-      error "floorplan: $pin_order_file continues a group before the first"
-    }
-    set group [lindex $pin_groups end]
-    lset group 4 [concat [lindex $group 4] [expand_pins $line]]
-    lset pin_groups end $group
-    continue
-  }
-  lassign $line edge layer from to
-  if {$edge ni {north south east west} || $layer ni {met2 met3} || ![string is double -strict $from] || ![string is double -strict $to]} {
-    error "floorplan: $pin_order_file: cannot read '$line'"
-  }
-  lappend pin_groups [list $edge $layer $from $to [expand_pins [lrange $line 4 end]]]
-}
-close $stream
-
-# Check that every port is listed once
-array set listed {}
+set pin_groups [read_pin_order $pin_order_file]
+check_pin_order $pin_groups $pin_order_file
 foreach group $pin_groups {
-  foreach pin [lindex $group 4] {
-    if {[info exists listed($pin)]} {
-      error "floorplan: $pin is listed twice in $pin_order_file"
-    }
-    set listed($pin) 1
-  }
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![info exists listed($name)]} {
-    error "floorplan: port $name is missing from $pin_order_file"
-  }
-  unset listed($name)
-}
-if {[array size listed] > 0} {
-  error "floorplan: $pin_order_file lists pins that are not ports: [lsort [array names listed]]"
-}
-
-# Spread a group of pins over its stretch, on tracks
-proc place_edge {pins edge layer from to} {
-  global die_width die_height
-  set count [llength $pins]
-  set step [expr {($to - $from) / double($count)}]
-  set pitch [dict get {met2 0.46 met3 0.68} $layer]
-  set offset [expr {$pitch / 2.0}]
-  set index 0
-  foreach pin $pins {
-    set along [expr {$from + ($index + 0.5) * $step}]
-    set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
-    switch $edge {
-      south { set location [list $along 0] }
-      north { set location [list $along $die_height] }
-      west  { set location [list 0 $along] }
-      east  { set location [list $die_width $along] }
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
-    incr index
-  }
-  puts "floorplan: $count pins on the $edge edge from [format %.2f $from] to [format %.2f $to] um on $layer"
-}
-
-# Place the pins
-foreach group $pin_groups {
-  lassign $group edge layer from to pins
-  place_edge $pins $edge $layer $from $to
+  place_pin_group {*}$group
 }
 
 # Insert taps by the platform rule
