@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image route-image cts route finish gds pins views check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -36,7 +36,7 @@ MODELS := $(wildcard tb/cells/*.v tb/macros/*.v)
 # A stage depends on its key, which holds the hash of the stage's inputs and is
 # rewritten only when that hash changes, so stages rerun on content, not dates.
 define update_key
-@mkdir -p $(KEYS)
+@mkdir -p $(@D)
 @sha256sum $(1) | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $(notdir $@) changed"; fi
 endef
@@ -108,7 +108,7 @@ $(BUILD)/$(1).odb: $(KEYS)/$(1).key
 $(BUILD)/$(1).def: $(BUILD)/$(1).odb
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/pin_order.txt $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/pin_order.tcl flow/pin_order.txt $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST)))
 $(eval $(call stage,2_place,flow/place.tcl $(wildcard flow/scan.tcl),$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_cts,flow/cts.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/2_place.odb))
 $(eval $(call stage,4_route,flow/route.tcl flow/shift_mode.tcl constraints/shift.sdc,$(BUILD)/3_cts.odb))
@@ -224,8 +224,8 @@ $(KEYS)/%.gds.key: $(BUILD)/%.def FORCE
 
 $(BUILD)/%.gds: $(KEYS)/%.gds.key $(BUILD)/layout.lyt
 	@echo "gds: $@"
-	@$(call GDS_MERGE,$(BUILD)/layout.lyt,$(BUILD)/$*.def,$(LAYOUT_GDS),$@,flow/merge_gds.py) > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
-	@tail -3 $(LOGS)/$*_gds.log
+	@$(call GDS_MERGE,$(BUILD)/layout.lyt,$(BUILD)/$*.def,$(LAYOUT_GDS),$@,flow/merge_gds.py) > $(LOGS)/$(subst /,_,$*)_gds.log 2>&1 || { tail -20 $(LOGS)/$(subst /,_,$*)_gds.log; exit 1; }
+	@tail -3 $(LOGS)/$(subst /,_,$*)_gds.log
 
 gds: $(BUILD)/6_final.gds
 
@@ -269,10 +269,85 @@ check-clock-tree-case: $(BUILD)/3_cts.def
 	@grep 'check: FAIL' $(LOGS)/check_clock_tree_case.log
 	@echo "check-clock-tree-case: failed as it should"
 
-# Whole sign-off on the finished layout
-signoff: $(BUILD)/6_final.gds $(NETLIST)
-	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG)
-	$(MAKE) --no-print-directory check-floorplan check-clock-tree scan-shift reset-x
+# ECO revision, built in rounds on the base's final database
+ECO_BUILD := $(BUILD)/eco
+ECO_SDC := eco/func.sdc
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_VIEWS := $(ECO_BUILD)/views/$(DESIGN).lef
+
+# ECO rounds: name, output, scripts, inputs besides the previous round
+define eco_round
+$(KEYS)/eco/$(1).key: $(4) FORCE
+	$$(call update_key,$(4) $(ECO_SDC) constraints/shift.sdc flow/setup.tcl flow/shift_mode.tcl $(3) tools/tools.mk)
+
+$(ECO_BUILD)/$(2).odb: $(KEYS)/eco/$(1).key
+	@echo "eco $(1): $(3)"
+	@mkdir -p $(ECO_BUILD)/logs
+	@BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) $(PNR) $(firstword $(3)) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/logs/$(1).log
+endef
+
+$(eval $(call eco_round,1_pins,1_pins,eco/1_pins.tcl eco/pin_order.txt flow/pin_order.tcl,$(BUILD)/6_final.odb $(BUILD)/4_route.spef))
+$(eval $(call eco_round,2_repair,2_repair,eco/2_repair.tcl,$(ECO_BUILD)/1_pins.odb))
+$(eval $(call eco_round,3_route,6_final,eco/3_route.tcl,$(ECO_BUILD)/2_repair.odb))
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
+
+$(KEYS)/eco_views.key: $(ECO_BUILD)/6_final.odb FORCE
+	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) flow/views.tcl tools/tools.mk)
+
+$(ECO_VIEWS): $(KEYS)/eco_views.key
+	@echo "eco views: $(ECO_BUILD)/6_final.odb"
+	@for corner in slow fast; do \
+	  BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) CORNER=$$corner $(PNR) flow/views.tcl > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(ECO_BUILD)/logs/views_$$corner.log; \
+	done
+
+$(ECO_BUILD)/pin_table.csv: $(ECO_BUILD)/6_final.odb flow/pin_table.tcl
+	@DB=$< TABLE=$@ $(PNR) flow/pin_table.tcl > $(ECO_BUILD)/logs/pin_table.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/pin_table.log; exit 1; }
+	@grep '^pins:' $(ECO_BUILD)/logs/pin_table.log
+
+eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
+
+# Whole sign-off of both revisions, with the own checks of each
+# Every step runs, and the failures are listed at the end.
+SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
+SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
+BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x
+ECO_CHECKS := check-eco-clock-tree scan-shift-eco reset-x-eco
+
+signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
+	@failed=""; \
+	echo "signoff: base revision"; \
+	$(SIGNOFF) --record --out $(SIGNOFF_BASE) $(CONFIG) || failed="$$failed base-signoff"; \
+	for step in $(BASE_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory CHECK_STAGE=6_final $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: ECO revision"; \
+	$(SIGNOFF) --record --out $(SIGNOFF_ECO) $(ECO_CONFIG) || failed="$$failed eco-signoff"; \
+	for step in $(ECO_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions and every own check passed"
+
+# Clock tree of the final layouts on the sign-off's parasitics
+check-clock-tree-final: $(BUILD)/6_final.def
+	TREE_DEF=$(BUILD)/6_final.def SPEF_SLOW=$(SIGNOFF_BASE)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_BASE)/parasitics/fast.spef \
+	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
+
+check-eco-clock-tree: $(ECO_BUILD)/6_final.def
+	TREE_DEF=$(ECO_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_ECO)/parasitics/fast.spef \
+	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
+
+# Scan shift and four-state reset on the ECO's netlist
+scan-shift-eco: $(ECO_BUILD)/6_final.v
+	CHECKS=$(ECO_BUILD)/checks SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $<
+
+reset-x-eco: $(NETLIST) $(ECO_BUILD)/6_final.v
+	CHECKS=$(ECO_BUILD)/checks SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) LAYOUT_NETLIST=$(ECO_BUILD)/6_final.v scripts/reset_x.sh
 
 # Lock, design, bench and mutants from the sources alone
 function:

@@ -1,10 +1,14 @@
 include = ["signoff/polaris_das.limits.toml", "signoff/polaris_das.power.toml"]
 design = "design.json"
 
+# Build folder, which a run on a copy of the layout can name with -D build=FOLDER
+[vars]
+build = "build/polaris_das"
+
 [files]
-synth = "build/polaris_das/synth/polaris_das.v"
-def = "build/polaris_das/6_final.def"
-gds = "build/polaris_das/6_final.gds"
+synth = "$build/synth/polaris_das.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,12 +20,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/polaris_das/views/sky130_sram_1kbyte_1rw1r_32x256_8_open.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8_open.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/polaris_das/views/sky130_sram_2kbyte_1rw1r_32x512_8_open.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_open.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
