@@ -24,20 +24,32 @@ foreach sram $srams {
 read_db $build/6_final.odb
 puts "views: $corner_name from $build/6_final.odb"
 
-# Drop the driving cells from the constraints
-# A driving cell on the clock port is counted into every arc of the model,
-# and the chip will drive the ports with cells of its own.
-set source [open $::env(SDC)]
-set lines [split [read $source] "\n"]
-close $source
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-set view_sdc $views/polaris_das.sdc
-set sink [open $view_sdc w]
-puts -nonewline $sink [join $kept "\n"]
-close $sink
-puts "views: [expr {[llength $lines] - [llength $kept]}] driving cell lines dropped into $view_sdc"
+# Refuse a second corner or cell library
+set scenes [llength [sta::scenes]]
+set cell_libraries [llength [get_libs sky130_fd_sc_hd__*]]
+if {$scenes != 1 || $cell_libraries != 1} {
+  error "views: $scenes corners and $cell_libraries cell libraries loaded, not one of each"
+}
+puts "views: one corner, [get_name [get_libs sky130_fd_sc_hd__*]] alone"
+
+# Read the constraints without driving cells
+set view_sdc constraints/views.sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc
+puts "views: $::views_drives_held set_driving_cell commands of $::env(SDC) held off by $view_sdc"
+
+# Refuse a driven input
+# A port that the constraints leave undriven has no slew of its own.
+set driven {}
+foreach port [all_inputs] {
+  if {[get_property $port slew_max] > 0.0} {
+    lappend driven [get_name $port]
+  }
+}
+if {[llength $driven] > 0} {
+  error "views: [llength $driven] inputs still driven, [lrange $driven 0 4]"
+}
+puts "views: no input driven"
 
 # Extract the wires
 source $platform/setRC.tcl
@@ -46,14 +58,20 @@ set spef $views/polaris_das_$corner_name.spef
 write_spef $spef
 read_spef $spef
 
+# Report the insertion that the chip balances to
+foreach clock {clk pclk} {
+  puts "views: mean $clock arrival at the registers [format %.3f [mean_clock_arrival $clock]] ns"
+}
+
 # Write the timing model
 set model $views/polaris_das_$corner_name.lib
 write_timing_model -library_name polaris_das_$corner_name -cell_name polaris_das $model
 puts "views: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns"
 puts "views: wrote $model and $spef"
 
-# Write the abstract once
+# Write the abstract and the constraints once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/polaris_das.lef
-  puts "views: wrote $views/polaris_das.lef"
+  file copy -force $::env(SDC) $views/polaris_das.sdc
+  puts "views: wrote $views/polaris_das.lef and $views/polaris_das.sdc"
 }
