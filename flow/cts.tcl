@@ -129,6 +129,43 @@ report_tree "with the tree built"
 # extracted.
 set hold_margin 0.1
 repair_design_with_scan_free -slew_margin 10 -cap_margin 10
+
+# Buffer the SRAM inputs at their pins
+# The SRAM tables end at 0.04 ns, and past 0.2 ns the timing extrapolated
+# from them can be out by more than 0.1 ns. Every SRAM input that comes
+# within 10% of that gets a buffer of its own beside the pin, which later
+# repairs must keep. The SRAM views carry no such limit for repair to meet.
+set sram_max_slew 0.2
+set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
+  if {![string match clk* [get_name $pin]] && [get_property $pin slew_max] > 0.9 * $sram_max_slew} {
+    lappend slow_pins [sta::sta_to_db_pin $pin]
+  }
+}
+set sram_buffers {}
+foreach iterm $slow_pins {
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_pin_buffer_$index]
+  set pin_net [odb::dbNet_create $block sram_pin_net_$index]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$buffer findITerm X] connect $pin_net
+  set pin [$iterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [$buffer getName]
+}
+global_connect
+if {[llength $sram_buffers] > 0} {
+  set_dont_touch [get_cells sram_pin_buffer_*]
+}
+puts "cts: buffered [llength $sram_buffers] SRAM inputs at their pins"
+
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
