@@ -98,9 +98,12 @@ foreach region [$block getRegions] {
 # so the builder pads every branch to match the SRAMs and read capture flops
 # in the far west, 3.2 mm of wire from the clk pin, and reached 3.51 ns with
 # its own slew aim. A sharper aim of 0.18 ns gives fewer padding stages and
-# about 3.1 ns. The skew bound keeps it from spending skew on slack.
+# about 3.1 ns. The skew bound keeps it from spending skew on slack. The
+# coefficient words behind their clock gates were one cluster of 32 flops
+# each, 140 um across, and reached 0.18 ns of clock slew at tt against the
+# limit of 0.15 ns, so a cluster spans at most 60 um.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -sink_clustering_max_diameter 60 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 report_cts -out_file $reports/3_cts_tree.rpt
 detailed_placement
