@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff check-views check-views-case check-eco-views sram-slew sram-slew-case check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -242,7 +242,7 @@ pins: $(PIN_TABLE)
 VIEWS := $(BUILD)/views/$(DESIGN).lef
 
 $(KEYS)/views.key: $(BUILD)/6_final.odb FORCE
-	$(call update_key,$(BUILD)/6_final.odb $(SDC) flow/views.tcl tools/tools.mk)
+	$(call update_key,$(BUILD)/6_final.odb $(SDC) constraints/views.sdc flow/views.tcl tools/tools.mk)
 
 $(VIEWS): $(KEYS)/views.key
 	@echo "views: $(BUILD)/6_final.odb"
@@ -252,6 +252,52 @@ $(VIEWS): $(KEYS)/views.key
 	done
 
 views: $(VIEWS)
+
+# Views read back as the chip reads them, with cases that must fail
+# The insertion delays are the mean register arrivals at ss that the views'
+# session measured, which the integration notes give the chip.
+views_insertion = $$(sed -n 's/^views: mean \(p\?clk\) arrival at the registers \([0-9.]*\) ns$$/--insertion \1=\2/p' $(1)/views_slow.log)
+VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order flow/pin_order.txt $(call views_insertion,$(LOGS))
+VIEWS_CASES := tests/cases/views_pin_moved.rule tests/cases/views_arc_missing.rule
+
+check-views: $(VIEWS)
+	@echo "check-views: $(BUILD)/views"
+	$(VIEWS_CHECK)
+
+check-views-case: $(VIEWS)
+	@mkdir -p $(LOGS)
+	@for case in $(VIEWS_CASES); do \
+	  name=$$(basename $$case .rule); \
+	  echo "check-views-case: $$case"; \
+	  if $(VIEWS_CHECK) --case $$case --out $(CHECKS)/$$name > $(LOGS)/check_$$name.log 2>&1; then \
+	    echo "check-views-case: the check passed $$case"; exit 1; \
+	  fi; \
+	  grep -E '^views: .*FAIL|^views:   |^views: case:' $(LOGS)/check_$$name.log; \
+	  grep -q '^views: case: each failure comes from' $(LOGS)/check_$$name.log || exit 1; \
+	done
+	@echo "check-views-case: failed as it should"
+
+check-eco-views: $(ECO_VIEWS)
+	scripts/check_views.py --views $(ECO_BUILD)/views --pin-order eco/pin_order.txt $(call views_insertion,$(ECO_BUILD)/logs) \
+	  --budget adc=6.7 --budget phase_out=6.7 --budget thru_out=7.3
+
+# Slew at the SRAM inputs of the routed layout
+sram-slew: $(BUILD)/6_final.odb
+	@echo "sram-slew: $(BUILD)/6_final.odb"
+	@mkdir -p $(LOGS)
+	@$(PNR) scripts/sram_slew.tcl 2>&1 | tee $(LOGS)/sram_slew.log | grep '^sram-slew:'
+
+# The check must fail on the same layout with weak drivers at one macro
+SRAM_SLEW_CASE := tests/cases/weak_sram_drivers.tcl
+
+sram-slew-case: $(BUILD)/6_final.odb
+	@echo "sram-slew-case: $(SRAM_SLEW_CASE)"
+	@mkdir -p $(LOGS)
+	@if CHECK_CASE=$(SRAM_SLEW_CASE) $(PNR) scripts/sram_slew.tcl > $(LOGS)/sram_slew_case.log 2>&1; then \
+	  echo "sram-slew-case: the check passed weak SRAM drivers"; exit 1; \
+	fi
+	@grep 'sram-slew: FAIL' $(LOGS)/sram_slew_case.log
+	@echo "sram-slew-case: failed as it should"
 
 # Insertion delay and skew of clk on the built tree
 check-clock-tree: $(BUILD)/3_cts.def
@@ -294,7 +340,7 @@ $(eval $(call eco_round,3_route,6_final,eco/3_route.tcl,$(ECO_BUILD)/2_repair.od
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
 
 $(KEYS)/eco_views.key: $(ECO_BUILD)/6_final.odb FORCE
-	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) flow/views.tcl tools/tools.mk)
+	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) constraints/views.sdc flow/views.tcl tools/tools.mk)
 
 $(ECO_VIEWS): $(KEYS)/eco_views.key
 	@echo "eco views: $(ECO_BUILD)/6_final.odb"
@@ -313,8 +359,8 @@ eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
-BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x
-ECO_CHECKS := check-eco-clock-tree scan-shift-eco reset-x-eco
+BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x check-views check-views-case sram-slew
+ECO_CHECKS := check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views
 
 signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	@failed=""; \
@@ -335,11 +381,11 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
-	TREE_DEF=$(BUILD)/6_final.def SPEF_SLOW=$(SIGNOFF_BASE)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_BASE)/parasitics/fast.spef \
+	TREE_DEF=$(BUILD)/6_final.def SPEF_SLOW=$(SIGNOFF_BASE)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_BASE)/parasitics/ff_n40C_1v95.spef \
 	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
 
 check-eco-clock-tree: $(ECO_BUILD)/6_final.def
-	TREE_DEF=$(ECO_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_ECO)/parasitics/fast.spef \
+	TREE_DEF=$(ECO_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_ECO)/parasitics/ff_n40C_1v95.spef \
 	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
 
 # Scan shift and four-state reset on the ECO's netlist
@@ -348,6 +394,37 @@ scan-shift-eco: $(ECO_BUILD)/6_final.v
 
 reset-x-eco: $(NETLIST) $(ECO_BUILD)/6_final.v
 	CHECKS=$(ECO_BUILD)/checks SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) LAYOUT_NETLIST=$(ECO_BUILD)/6_final.v scripts/reset_x.sh
+
+# Hand-off views of both revisions
+# Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
+# SPEF at both corners, the SDC of each mode, the pin order and the pin
+# table. The ECO's touched-cell count comes from the sign-off's frozen check.
+HANDOFF := build/handoff
+
+handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
+	@for revision in base eco; do \
+	  if [ $$revision = base ]; then from=$(BUILD); sdc=$(SDC); order=flow/pin_order.txt; \
+	  else from=$(ECO_BUILD); sdc=$(ECO_SDC); order=eco/pin_order.txt; fi; \
+	  to=$(HANDOFF)/$$revision; \
+	  cp $$from/6_final.gds $$to/$(DESIGN).gds; \
+	  cp $$from/6_final.v $$to/$(DESIGN).v; \
+	  cp $$from/views/$(DESIGN).lef $$to/; \
+	  for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    cp $$from/views/$(DESIGN)_$$corner.lib $$from/views/$(DESIGN)_$$corner.spef $$to/; \
+	  done; \
+	  cp $$sdc $$to/$(DESIGN)_func.sdc; \
+	  cp constraints/shift.sdc $$to/$(DESIGN)_shift.sdc; \
+	  cp $$order $$to/pin_order.txt; \
+	  cp $$from/pin_table.csv $$to/; \
+	  echo "handoff: $$revision in $$to"; \
+	done
+	@$(SIGNOFF) --out $(HANDOFF)/frozen --only frozen $(ECO_CONFIG) > $(HANDOFF)/frozen.log 2>&1 || { tail -20 $(HANDOFF)/frozen.log; exit 1; }
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  names = ["cells_added", "cells_removed", "cells_resized", "cells_moved"]; \
+	  lines = ["%s %s" % (name, figures[name]) for name in names] + ["cells_touched %d" % sum(figures[name] for name in names)]; \
+	  open(sys.argv[2], "w").write("\n".join(lines) + "\n"); print("handoff: eco " + ", ".join(lines))' \
+	  $(HANDOFF)/frozen/report.json $(HANDOFF)/eco/touched_cells.txt
 
 # Lock, design, bench and mutants from the sources alone
 function:
