@@ -1152,6 +1152,48 @@ module polaris_das_tb;
     step_turns = 0.0;
     check_counters("unwrap");
     case_done("phase stepping through +-pi", e);
+
+    // Step a section in bank 1 (channels 512 to 1023), whose stored phases
+    // must be read back for the channel to leave the first turn.
+    e = errors;
+    case_start("phase stepping in unwrap bank 1");
+    cfg = base_config(16, 32, 544, 3);
+    chirp_coefficients(cfg, 0.7);
+    load_idle(cfg);
+    target = 516;
+    steps = 4;
+    step_turns = 0.45;
+    step_start = 32 * target - taps + 8;
+    step_end = step_start + 600;
+    step_pulse_base = pulse_index + 1;
+    first = model.next_pulse_id;
+    pulses(steps, 544 * 32, 0);
+    drain("bank 1");
+    if (!stream_phase.exists(stream_key(first, target))) begin
+      fail($sformatf("bank 1: channel %0d not streamed in pulse %0d", target, first));
+    end else begin
+      previous = stream_phase[stream_key(first, target)];
+      for (int p = first + 1; p < first + steps; p++) begin
+        if (!stream_phase.exists(stream_key(p, target))) begin
+          fail($sformatf("bank 1: channel %0d not streamed in pulse %0d", target, p));
+          break;
+        end
+        value = stream_phase[stream_key(p, target)];
+        diff = signed_diff(value, previous);
+        if (diff < expected_step - 1500 || diff > expected_step + 1500)
+          fail($sformatf("bank 1: channel %0d pulse %0d moved by %0d, expected about %0d", target, p, diff, expected_step));
+        previous = value;
+      end
+
+      // Three steps of 0.45 turn take any start out of -32768 .. 32767.
+      if (int'(signed'(previous)) <= 32767)
+        fail($sformatf("bank 1: channel %0d ended at %0d, inside the first turn", target, int'(signed'(previous))));
+      else
+        note($sformatf("bank 1: channel %0d unwrapped to %0d", target, int'(signed'(previous))));
+    end
+    step_turns = 0.0;
+    check_counters("unwrap bank 1");
+    case_done("phase stepping in unwrap bank 1", e);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1339,6 +1381,9 @@ module polaris_das_tb;
         program_config(next);
         commit_config(0);
         refused_write(ADDR_GAUGE, 9, "GAUGE while pending");
+        refused_write(ADDR_LASER_DELAY, 29, "LASER_DELAY while pending");
+        refused_write(ADDR_CHANNELS, 31, "CHANNELS while pending");
+        refused_write(ADDR_SHIFT, 4, "SHIFT while pending");
         refused_write(ADDR_COEF + 12'h4, 32'h1234_5678, "COEF while pending");
         commit_config(1);
         read_status(status);
@@ -1492,6 +1537,7 @@ module polaris_das_tb;
     das_config_t cfg;
     das_config_t next;
     int e;
+    int first;
     logic err;
     logic [31:0] status;
     logic [31:0] data;
@@ -1610,6 +1656,43 @@ module polaris_das_tb;
     drain("after one-cycle rst_n");
     check_counters("after one-cycle rst_n");
     case_done("one-cycle rst_n", e);
+
+    // Reset while samples stream, then start a pulse at accepted sample
+    // LASER_DELAY - 7, so that bin 0 takes the laser phase of sample 0, the
+    // first word that D1 writes after rst_n.
+    e = errors;
+    case_start("earliest pulse after rst_n");
+    next = base_config(4, 255, 8, 4);
+    chirp_coefficients(next, 0.8);
+    fork
+      adc_pulse_run(30 * 32, 0);
+      begin
+        wait_in_next_pulse(300);
+        clk_reset(3);
+      end
+    join
+    polls = 0;
+    read_status(status);
+    while (status[STATUS_PENDING] !== 1'b0 && polls < 40) begin
+      read_status(status);
+      polls++;
+    end
+    if (status[STATUS_PENDING] !== 1'b0) fail("flush after rst_n did not complete");
+    check_drained("earliest pulse, reset");
+    write_ok(ADDR_STATUS, 32'h2);
+    program_config(next);
+    commit_config(0);
+    wait_commit_done(400);
+    first = model.next_pulse_id;
+    adc_samples(next.laser_delay - 7, 0);
+    adc_pulse_run(next.channels * 32, 0);
+    adc_samples(50, 0);
+    drain("earliest pulse");
+    for (int c = ceil_quarter(next.gauge); c < next.channels; c++)
+      if (!stream_phase.exists(stream_key(first, c)))
+        fail($sformatf("earliest pulse: channel %0d not streamed", c));
+    check_counters("earliest pulse");
+    case_done("earliest pulse after rst_n", e);
   endtask
 
   // ---------------------------------------------------------------------
