@@ -19,7 +19,7 @@ SHELL := bash
 .SECONDARY:
 .PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
         check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff check-views check-views-case check-eco-views sram-slew sram-slew-case check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff check-views check-views-case check-eco-views  sram-slew sram-slew-case check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -355,12 +355,62 @@ $(ECO_BUILD)/pin_table.csv: $(ECO_BUILD)/6_final.odb flow/pin_table.tcl
 
 eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
 
+# ECO revision checks, each with cases that must fail
+ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
+ECO_SDC_CASE := tests/cases/eco_sdc_base_adc.patch
+ECO_FROZEN_CASE := tests/cases/eco_frozen_moved_flop.tcl
+
+# After-ECO port budgets in the ECO's func SDC
+check-eco-sdc: $(NETLIST)
+	@echo "check-eco-sdc: $(ECO_SDC)"
+	TIMING_CHECK='$(TIMING_CHECK)' scripts/check_eco_sdc.py --sdc $(ECO_SDC) --netlist $(NETLIST) --out $(ECO_CHECK_DIR)
+
+# The check must fail on the ADC bus left at 5.3 ns, and on the base's SDC
+check-eco-sdc-case: $(NETLIST)
+	@echo "check-eco-sdc-case: $(ECO_SDC_CASE), then constraints/func.sdc"
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if TIMING_CHECK='$(TIMING_CHECK)' scripts/check_eco_sdc.py --sdc $(ECO_SDC) --case $(ECO_SDC_CASE) --netlist $(NETLIST) \
+	     --out $(ECO_CHECK_DIR) > $(ECO_CHECK_DIR)/check_eco_sdc_case.log 2>&1; then \
+	  echo "check-eco-sdc-case: the check passed the ADC bus at 5.3 ns"; exit 1; \
+	fi
+	@grep '^eco-sdc: FAIL ADC bus inputs' $(ECO_CHECK_DIR)/check_eco_sdc_case.log
+	@grep -q '^eco-sdc: 1 of 7 groups failed' $(ECO_CHECK_DIR)/check_eco_sdc_case.log
+	@if TIMING_CHECK='$(TIMING_CHECK)' scripts/check_eco_sdc.py --sdc constraints/func.sdc --netlist $(NETLIST) \
+	     --out $(ECO_CHECK_DIR) > $(ECO_CHECK_DIR)/check_eco_sdc_base.log 2>&1; then \
+	  echo "check-eco-sdc-case: the check passed the base's SDC"; exit 1; \
+	fi
+	@grep '^eco-sdc: 3 of 7 groups failed' $(ECO_CHECK_DIR)/check_eco_sdc_base.log
+	@echo "check-eco-sdc-case: failed as it should"
+
+# Frozen cells, clock nets and exit pins of the ECO against the base
+check-eco-frozen: $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def
+	@echo "check-eco-frozen: $(ECO_BUILD)/6_final.def against $(BUILD)/6_final.def"
+	BASE_DB=$(BUILD)/6_final.def ECO_DB=$(ECO_BUILD)/6_final.def $(TIMING_CHECK) scripts/check_eco_frozen.tcl
+
+# The check must fail on the base as the ECO, at the exit pins alone, and on
+# the base with one flop moved
+check-eco-frozen-case: $(BUILD)/6_final.def
+	@echo "check-eco-frozen-case: $(BUILD)/6_final.def as the ECO, then $(ECO_FROZEN_CASE)"
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if BASE_DB=$< ECO_DB=$< $(TIMING_CHECK) scripts/check_eco_frozen.tcl > $(ECO_CHECK_DIR)/check_eco_frozen_base.log 2>&1; then \
+	  echo "check-eco-frozen-case: the check passed the base's exit pins"; exit 1; \
+	fi
+	@grep '^eco-frozen: FAIL exit pins' $(ECO_CHECK_DIR)/check_eco_frozen_base.log
+	@grep -q '^eco-frozen: 1 of [0-9]* checks failed' $(ECO_CHECK_DIR)/check_eco_frozen_base.log
+	@if CHECK_CASE=$(ECO_FROZEN_CASE) BASE_DB=$< ECO_DB=$< $(TIMING_CHECK) scripts/check_eco_frozen.tcl \
+	     > $(ECO_CHECK_DIR)/check_eco_frozen_case.log 2>&1; then \
+	  echo "check-eco-frozen-case: the check passed a moved flop"; exit 1; \
+	fi
+	@grep '^eco-frozen: FAIL frozen cells moved: 1 of' $(ECO_CHECK_DIR)/check_eco_frozen_case.log
+	@grep -q '^eco-frozen: 2 of [0-9]* checks failed' $(ECO_CHECK_DIR)/check_eco_frozen_case.log
+	@echo "check-eco-frozen-case: failed as it should"
+
 # Whole sign-off of both revisions, with the own checks of each
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
 BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x check-views check-views-case sram-slew
-ECO_CHECKS := check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views
+ECO_CHECKS := check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views
 
 signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	@failed=""; \
@@ -431,7 +481,8 @@ function:
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Continuous integration, every step run and the failures listed at the end
-CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case
+CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
+            check-eco-sdc check-eco-sdc-case
 
 ci: tools
 	@failed=""; \
