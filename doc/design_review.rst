@@ -70,7 +70,8 @@ First review
      - high, partly rejected
      - The ECO's SDC carries the after-ECO budgets, and a script of the
        project's own holds it to the after-ECO table.
-     - ECO SDC check, ECO sign-off run (not built yet)
+     - ``make check-eco-sdc`` (fails on the ADC bus left at 5.3 ns and on
+       the base's SDC), whole ECO sign-off (``runs/README.rst``)
    * - R8
      - ``cells = 72000`` admits three times the planned size.
      - high, rejected
@@ -139,3 +140,105 @@ Second review
      - medium
      - The mark is also cleared at the first pulse after every activation.
      - ``+test=reconfig``
+
+Closure and ECO
+---------------
+
+These cases came from the first whole sign-off, its closing notes and the
+ECO. Each changed the design's tests, scan order, flow or checks, never the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - Three mutants of the sign-off's draw survived: ``rd_pending``
+       inverted in unwrap bank 1, ``lp_valid`` without its reset, and
+       ``commit_pending`` stuck at 0 in the APB write check.
+     - medium
+     - New testbench cases kill the first and the last. The second is
+       equivalent at the ports (see *Mutation survivors* below).
+     - ``+test=unwrap`` (phase stepping in bank 1), ``+test=reconfig``
+       (refused writes while a commit is pending), ``+test=reset_clk``
+       (earliest pulse after ``rst_n``), mutation check
+   * - C2
+     - Six of the eight chains ended on flops without reset, so
+       ``scan_out`` was unknown after reset in the functional mode.
+     - medium
+     - Each chain ends on the reset flop nearest its end, never on a
+       synchronizer stage.
+     - floorplan check (last flop of each chain), four-state reset check on
+       the layout netlist; both fail on the old order
+   * - C3
+     - The SRAM address and data pins reached 0.96 ns of slew, where the
+       views' tables end at 0.04 ns and the extrapolated setup is about
+       0.38 ns out.
+     - medium
+     - Every SRAM input is held to 0.2 ns (*SRAM input slew* in the
+       specification), with a buffer beside each pin that placement puts
+       past 0.18 ns.
+     - ``make sram-slew`` and its failing case
+   * - C4
+     - The pin orders, a hand-off view, were lists inside the floorplan
+       script.
+     - low
+     - Pin order files of each revision, read by the floorplan and the ECO,
+       and a pin table written from the final layout.
+     - floorplan (refuses a missing or doubled port), views check
+   * - C5
+     - The LEF and Liberty views were written but never read back.
+     - medium
+     - A check reads them as an integrator would: ports, edges, clock pins,
+       arcs and each port budget at ss.
+     - ``make check-views`` and its two failing cases
+   * - C6
+     - The coefficient words behind their clock gates were each one sink
+       cluster of 32 flops, 140 um across, and reached 162.5 ps of clock
+       slew at tt against the limit of 150 ps.
+     - high
+     - Sink clusters span at most 60 um.
+     - sign-off clocks check
+   * - C7
+     - After the exit pins move, stage 2 must reach pins 800 um to 1,500 um
+       away from flops that stay put.
+     - high
+     - The exit port buffers move under the new pins in the free stretch
+       east of U1, and design repair buffers the wires from stage 2, with
+       every base cell locked.
+     - ``make check-eco-frozen`` and its failing cases, ECO sign-off
+       (frozen, slack and touched-cell goal)
+
+Mutation survivors
+------------------
+
+The mutant in which ``lp_valid`` of ``laser_phase`` loses its reset cannot be
+told apart from the design at the ports, so it has no failing test. The
+register loads the CORDIC's valid flag on every ``clk`` edge, and that flag
+chain is reset by the same internal reset. The mutant therefore differs only
+from the moment the reset takes effect until the next edge, where it loads
+0. In the functional mode that edge always comes, because the synchronizer
+holds the internal reset for at least two edges after ``rst_n`` rises. This
+holds from any start state, since the first edge with ``rst_n`` low asserts
+the internal reset.
+
+In that one cycle the write pointer and event registers of ``laser_delay``
+are held in reset, and the commit logic that reads ``busy`` is held too.
+The only lasting effect is on D1, which has no reset: word 0 is written with
+the reset laser phase 0 and read into the read-data register. Neither
+reaches a port. The write pointer restarts at 0 and moves only with accepted
+samples, and a read addresses the write pointer less ``LASER_DELAY`` (1 to
+255), which is never word 0 before that many samples are written. So the
+first accepted sample rewrites word 0 before anything reads it. With
+``test_mode`` at 1, a ``rst_n`` pulse between two edges can keep
+``lp_valid`` at 1 through the reset. That adds one write-pointer step, which
+moves all D1 addresses together, and one ``ld_valid`` with no pulse open,
+which ``diff_phase`` ignores. The mutation check cannot prove this because
+it cuts out the SRAM instances. ``+test=reset_clk`` starts a pulse right
+after a reset in a stream of samples, so that bin 0 takes its laser phase
+from word 0, and it passes on both the design and the mutant.

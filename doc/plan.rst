@@ -388,10 +388,19 @@ of each macro and the measured outline are recorded in ``runs/README.rst``.
 
 The outline comes from 46% utilization (standard cells at their scan size,
 taps and macros over the core) at about 1.7:1. With the 80-tap netlist
-(357,896 um2 of standard cells at scan size, 1,994,830 um2 of macros) that
-gives a core of 2,980.80 by 1,754.40 um, 45.97% used once the taps are
+(356,879 um2 of standard cells at scan size, 1,994,830 um2 of macros) that
+gives a core of 2,980.34 by 1,754.40 um, 45.96% used once the taps are
 placed, inside a die 11.04 um wider on each side and 10.88 um taller at top
-and bottom.
+and bottom: 3,002.42 by 1,776.16 um, 5,332,780 um2. The floorplan keeps this
+outline fixed and only reports the sizing.
+
+The pin orders are the team's own hand-off view and stand in
+``flow/pin_order.txt`` for the base revision and ``eco/pin_order.txt`` for
+the ECO revision. Each line gives a group's edge, layer, stretch in die
+coordinates and the pins in order. The floorplan reads the file, refuses a
+port that is missing or listed twice, and spreads each group evenly over
+its stretch on the routing tracks. ``make pins`` writes the pin table of the
+final layout, with each pin's edge, layer and position.
 
 Power grid
 ----------
@@ -436,13 +445,121 @@ Sizes and margins
   The macros have a typical Liberty view only, so figures that rest on them
   carry a 10% derate and are estimates.
 
+SRAM input slew
+---------------
+
+The SRAM views are characterized for input slews up to 0.04 ns only, and
+within that range their timing does not move with slew. Setup is 0.103 ns
+and hold -0.056 ns at every point of the 0.00125, 0.005 and 0.04 ns index,
+on the clock pin and the data pins alike, and the clock-to-output time
+depends on the load alone. The timer extrapolates from the last two index
+points, so it reports the same figures at 0.2, 0.5 or 1.5 ns, and the error
+of every SRAM figure past 0.04 ns is the whole slew dependence that the
+views leave out. No sky130hd cell reaches 0.04 ns into a 6.9 fF SRAM pin at
+the slow corner (buf_8 gives 0.047 ns into 8 fF with no wire).
+
+The slew dependence is estimated from the sky130hd flip-flop (dfxtp_1) at
+ss_100C_1v60, taken in place of the macros' input registers. Its shift from
+the value at 0.04 ns is the error of the extrapolation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew at the pin
+     - Setup, data slew
+     - Hold, clock slew
+     - Clock to output, clock slew
+   * - 0.2 ns
+     - +0.066 ns
+     - +0.038 ns
+     - +0.074 ns
+   * - 0.5 ns
+     - +0.191 ns
+     - +0.111 ns
+     - +0.200 ns
+   * - 1.5 ns
+     - +0.607 ns
+     - +0.351 ns
+     - +0.505 ns
+
+The setup column is for the falling data edge, the larger of the two. A
+slow data edge lowers the hold time and a slow clock edge lowers the setup
+time, so in those directions the flat tables err on the safe side.
+
+Every SRAM input, the clock pins included, must stay at or below 0.2 ns at
+ss_100C_1v60. At that slew the error stays under 0.1 ns, the margin that
+hold repair also keeps, and the SRAM pins keep far more slack than that. A
+buf_4 beside a pin drives it at about 0.1 ns, and the clock tree's 0.18 ns
+slew aim leaves the SRAM clock pins at 0.12 to 0.16 ns. Note that the timer
+compares the cells' 20-80% slews with the views' 10-90% index as they
+stand, so 0.2 ns in the timer is about 0.27 ns in the views' own measure.
+
+The clock tree stage gives every SRAM input that the placement puts past
+0.18 ns (the bound less 10%) a buf_4 of its own beside the pin, marked
+dont-touch so that later repairs keep it. ``make sram-slew`` extracts the
+routed layout, times it at ss_100C_1v60 and fails if any SRAM input is past
+0.2 ns. Its figures for each revision are in ``runs/README.rst``. Every slew
+is still above 0.04 ns, so all SRAM setup, hold and clock-to-output figures
+remain extrapolated estimates, with an estimated error of at most 0.06 ns at
+the slews of the routed layout.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 39c9643, once the whole sign-off of the routed
 layout (run 5k) called for no further RTL change. The synthesized netlist
-then holds 23,965 cells (8,300 registers) and 2,300,795 um2 with the eight
-SRAMs, 357,896 um2 of it standard cells at their scan size. At 46%
-utilization and 1.7:1 that gives the core of 2,980.80 by 1,754.40 um given
+then holds 23,965 cells as the sign-off counts them (8,300 registers) and
+2,299,777 um2 with the eight SRAMs, 356,879 um2 of it standard cells at
+their scan size. At 46%
+utilization and 1.7:1 that gives the core of 2,980.34 by 1,754.40 um given
 under *Floorplan*, and the outline is fixed from here on. Later RTL changes
 need a reason from a report, a review or a failing test.
+
+ECO revision
+------------
+
+The chip's top-level revision moves the trace buffer controller and
+lengthens the front-end and framer routes. That revision still awaits its
+owner's approval, so the block ships in two revisions with the same RTL.
+The ECO revision changes the functional mode's port budgets and moves the
+through-bus exit pins. The shift mode is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base revision
+     - ECO revision
+   * - ADC bus in (``adc_*``)
+     - 5.3 ns
+     - 6.7 ns
+   * - phase stream out (``phase_valid``, ``phase_data``, ``phase_channel``, ``phase_last``)
+     - 5.3 ns
+     - 6.7 ns
+   * - ``phase_ready`` in
+     - 6.0 ns
+     - 6.0 ns
+   * - through-bus in (``thru_in_*``)
+     - 6.0 ns
+     - 6.0 ns
+   * - through-bus out (``thru_out_*``)
+     - 5.3 ns
+     - 7.3 ns
+   * - APB in and out
+     - 8 ns of 20 ns
+     - 8 ns of 20 ns
+   * - exit pins ``thru_out_valid``, ``thru_out_data[127:0]``
+     - north edge, 1,411 to 1,591 um, centred
+     - north edge, 2,320 to 2,960 um, east third
+
+The ECO is a script in three rounds on the base's routed database
+(``eco/``), and the clock tree, every flop and every clock buffer, the
+outline and the port list stay as they are. Round 1 times the base against
+the new budgets on the base's extraction, takes the fill out, moves the
+exit pins and cuts their wires. Round 2 carries each exit port buffer to the
+free stretch east of U1, under its new pin, and buffers the wire from stage
+2 with every base cell locked and the flops and clock cells held. Round 3
+routes the cut nets, repairs antennas, fills and checks the routing. At most
+1,000 cells may be added, removed, resized or moved in all, as the
+sign-off's frozen check counts them. ``constraints/func.sdc`` stays the
+base's, and ``eco/func.sdc`` carries the new budgets.
