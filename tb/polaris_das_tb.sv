@@ -723,6 +723,14 @@ module polaris_das_tb;
     end
   end
 
+  // Count transfers that carry phase_last.
+  longint last_transfers = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && phase_valid === 1'b1 && phase_ready === 1'b1 && phase_last === 1'b1)
+      last_transfers++;
+  end
+
   // Close every ended pulse once the stream has drained.
   function automatic void check_drained(string where);
     das_pulse p;
@@ -936,6 +944,38 @@ module polaris_das_tb;
     else chirp_coefficients(cfg, 0.5 + rand_unit());
     return cfg;
   endfunction
+
+  // Poll STATUS and try a GAUGE write back to back until a phase_last
+  // follows the ENABLE clear. A commit may load outside a pulse only once the
+  // pipeline ahead of the output queue has emptied, so every transfer that
+  // starts before then must find it pending. The write repeats the pending
+  // GAUGE, so that a wrongly accepted one changes nothing.
+  task automatic expect_pending_while_draining(longint ends_before, int gauge, string where);
+    logic [31:0] status;
+    logic        err;
+    bit          draining;
+    int          polls;
+    polls = 0;
+    draining = 1;
+    while (draining && polls < 60) begin
+      apb_start_now = 1;
+      read_status(status);
+      if (status[STATUS_PENDING] !== 1'b1)
+        fail($sformatf("%s: cycle %0d: STATUS.PENDING fell before the pulse end reached the stream", where, clk_cycle));
+      draining = (last_transfers == ends_before);
+      if (draining) begin
+        apb_start_now = 1;
+        apb_write(ADDR_GAUGE, 32'(gauge), -1, err);
+        if (err !== 1'b1)
+          fail($sformatf("%s: cycle %0d: GAUGE write accepted before the pulse end reached the stream", where, clk_cycle));
+        draining = (last_transfers == ends_before);
+      end
+      polls++;
+    end
+    if (draining) fail($sformatf("%s: no phase_last within %0d polls of the ENABLE clear", where, polls));
+    else if (polls < 3) fail($sformatf("bench: %s: the pulse end left after %0d polls, too early to judge", where, polls));
+    else note($sformatf("%s: pulse end streamed at cycle %0d, after %0d polls", where, clk_cycle, polls));
+  endtask
 
   function automatic void case_start(string name);
     note($sformatf("case %s: start", name));
@@ -1461,6 +1501,8 @@ module polaris_das_tb;
     das_config_t cfg;
     das_config_t next;
     int e;
+    logic [31:0] status;
+    longint ends;
     e = errors;
     case_start("cut short after a gap in adc_valid");
     cfg = base_config(8, 32, 30, 4);
@@ -1528,6 +1570,66 @@ module polaris_das_tb;
     drain("disable with commit");
     check_counters("cut");
     case_done("disable with a commit pending", e);
+
+    // Leave a pulse open with no samples until the pipeline is empty, commit,
+    // then disable. The pulse end then travels down the pipeline alone.
+    e = errors;
+    case_start("commit held while the pulse end drains");
+    ready_mode = READY_HIGH;
+    next = base_config(6, 36, 30, 4);
+    chirp_coefficients(next, 0.7);
+    adc_pulse_run(12 * 32 + 16, 0);
+    adc_idle(300);
+    program_config(next);
+    commit_config(0);
+    ends = last_transfers;
+    write_ok(ADDR_CTRL, 32'h0);
+    model.set_enable(0);
+    expect_pending_while_draining(ends, next.gauge, "lone pulse end");
+    wait_commit_done(400);
+    adc_idle(100);
+    check_drained("lone pulse end");
+    set_enable(1);
+    warm_up();
+    pulses(2, 30 * 32, 0);
+    drain("lone pulse end");
+    case_done("commit held while the pulse end drains", e);
+
+    // As above, but set ENABLE again while the pulse end is still in the
+    // pipeline. The datapath is active before the pipeline has emptied, so
+    // the commit must wait for the next pulse start.
+    e = errors;
+    case_start("enable again while the pulse end drains");
+    next = base_config(7, 44, 26, 5);
+    random_coefficients(next);
+    adc_pulse_run(10 * 32 + 8, 0);
+    adc_idle(300);
+    program_config(next);
+    commit_config(0);
+    ends = last_transfers;
+    write_ok(ADDR_CTRL, 32'h0);
+    model.set_enable(0);
+
+    // The pulse end takes about 55 clk cycles from the ENABLE synchronizer to
+    // the stream. Set ENABLE again 28 pclk cycles (42 clk cycles) after
+    // clearing it, late in that time, so that the commit must be held through
+    // nearly the whole pipeline.
+    repeat (23) @(negedge pclk);
+    write_ok(ADDR_CTRL, 32'h1);
+    if (last_transfers != ends)
+      fail("bench: the pulse end reached the stream before ENABLE was set again");
+    model.set_enable(1);
+    adc_idle(200);
+    if (last_transfers == ends) fail("re-enable: no phase_last for the ended pulse");
+    read_status(status);
+    if (status[STATUS_PENDING] !== 1'b1)
+      fail("re-enable: the commit completed with the datapath active and no pulse start");
+    refused_write(ADDR_GAUGE, 9, "GAUGE while the commit waits for a start");
+    pulses(2, 26 * 32, 0);
+    wait_commit_done(400);
+    drain("re-enable while draining");
+    check_counters("cut, re-enable");
+    case_done("enable again while the pulse end drains", e);
   endtask
 
   // ---------------------------------------------------------------------
