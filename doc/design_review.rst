@@ -214,6 +214,22 @@ RTL.
      - ``make check-eco-frozen`` and its failing cases, ECO sign-off
        (frozen, slack and touched-cell goal)
 
+   * - C8
+     - Three control mutants survived: one stage of each CORDIC's flag
+       chain, and the event registers of ``laser_delay``, left out of
+       ``busy``. Each lets a commit made before ``ENABLE`` falls load while
+       the pulse end still travels alone through the pipeline, so
+       ``STATUS.PENDING`` falls and writes are accepted too early.
+     - medium
+     - New testbench cases leave a pulse open with no samples until the
+       pipeline is empty, commit, and clear ``ENABLE``. Until the pulse's
+       ``phase_last`` leaves, every STATUS read must show the commit pending
+       and every configuration write must be refused. With ``ENABLE`` set
+       again before the pulse end leaves, the commit must wait for the next
+       pulse start.
+     - ``+test=cut`` (commit held while the pulse end drains, enable again
+       while the pulse end drains), mutation check
+
 Mutation survivors
 ------------------
 

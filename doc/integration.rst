@@ -6,11 +6,54 @@ chip. Two instances are expected, one per fiber, between the acquisition
 front end and the packet framer. The ports and registers are specified in
 :doc:`interface`.
 
+The block ships in two revisions with the same RTL and the same ports. The
+base revision fits the current top-level budgets. The ECO revision fits the
+top-level revision that moves the trace buffer controller, which still
+awaits its owner's approval, so you take the one that matches your top
+level.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ADC bus in, phase stream out, through-bus out (budgets outside the block)
+     - 5.3 ns, 5.3 ns, 5.3 ns
+     - 6.7 ns, 6.7 ns, 7.3 ns
+   * - ``phase_ready`` in, through-bus in, APB
+     - 6.0 ns, 6.0 ns, 8 ns of 20 ns
+     - the same
+   * - through-bus exit pins
+     - north edge, centred (1,411 to 1,591 um)
+     - north edge, east third (2,320 to 2,960 um)
+   * - functional SDC
+     - ``constraints/func.sdc``
+     - ``eco/func.sdc``
+   * - pin order
+     - ``flow/pin_order.txt``
+     - ``eco/pin_order.txt``
+   * - layout
+     - built by ``make`` from the stage scripts
+     - built by ``make eco`` from the base's final database
+   * - cells touched against the base
+     - none
+     - ``build/handoff/eco/touched_cells.txt``, from the sign-off's frozen
+       check (figures in ``runs/README.rst``)
+
+Everything else is shared: the outline, the clock trees, every flop and
+clock buffer, the other pins and the scan chains. The ECO revision adds
+buffers on the wires from through-bus stage 2 to the new exit pins and moves
+the exit port buffers under those pins.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/polaris_das/views/``
-from the routed database. ``make gds`` writes the merged GDS.
+``make handoff`` builds both revisions and collects their views in
+``build/handoff/base`` and ``build/handoff/eco``:
 
 .. list-table::
    :header-rows: 1
@@ -18,27 +61,50 @@ from the routed database. ``make gds`` writes the merged GDS.
    * - View
      - File
    * - GDS
-     - ``build/polaris_das/6_final.gds``
+     - ``polaris_das.gds``
    * - LEF abstract
-     - ``views/polaris_das.lef``
+     - ``polaris_das.lef``
    * - Liberty, slow and fast
-     - ``views/polaris_das_ss_100C_1v60.lib``, ``views/polaris_das_ff_n40C_1v95.lib``
+     - ``polaris_das_ss_100C_1v60.lib``, ``polaris_das_ff_n40C_1v95.lib``
    * - netlist
-     - ``build/polaris_das/6_final.v``
+     - ``polaris_das.v``
    * - parasitics
-     - ``views/polaris_das_ss_100C_1v60.spef``, ``views/polaris_das_ff_n40C_1v95.spef``
+     - ``polaris_das_ss_100C_1v60.spef``, ``polaris_das_ff_n40C_1v95.spef``
    * - constraints
-     - ``views/polaris_das.sdc`` (a copy of ``constraints/func.sdc``)
+     - ``polaris_das_func.sdc``, ``polaris_das_shift.sdc``
+   * - pin order and pin table
+     - ``pin_order.txt``, ``pin_table.csv`` (each pin's edge, layer and
+       position in um)
+   * - ECO only
+     - ``touched_cells.txt``
 
 Each Liberty view is written in a session with only its own corner loaded,
-from an SDC without driving cells, so that the fast view keeps the fast
-clock-to-output delays. The SRAMs have a typical Liberty view only, so the
-timing through them is an estimate that carries a 10% derate.
+from the functional SDC with its driving cells held off, so that the fast
+view keeps the fast clock-to-output delays and no arc counts a driver of the
+block's own. ``make check-views`` reads the LEF and both views back as you
+would and checks the ports, their edges, the clock pins, the arcs and each
+budget at ss_100C_1v60.
+
+The platform has one set of extraction rules, so both SPEF files come from
+the same extraction and differ only in the corner that timed them. The
+clock-to-output arcs of the slow view carry no OCV derate and are about 5%
+(0.27 ns) shorter than the block's derated paths, so keep that margin on
+the chip side.
+
+Estimates
+---------
+
+The SRAMs have a typical Liberty view only, so every figure that rests on
+them is an estimate: setup, hold and clock-to-output at the SRAM pins carry a
+10% derate, and their power is the sign-off's 6 mW a macro plus the view's
+own. The views' tables also end at 0.04 ns of input slew. Every SRAM input
+is held to 0.2 ns at ss_100C_1v60, where the extrapolation is estimated to
+be out by at most 0.06 ns (*SRAM input slew* in :doc:`plan`).
 
 Pins and floorplan
 ------------------
 
-The block is a rectangle of about 3.0 mm by 1.78 mm, long side west to east.
+The block is a rectangle of 3,002.42 by 1,776.16 um, long side west to east.
 Signals use met1 to met4, and the block has no metal on met5, so the chip's
 met5 straps can cross it.
 
@@ -60,31 +126,39 @@ met5 straps can cross it.
        of U2, then ``rst_n`` and ``clk``, then the through-bus entry
        ``thru_in_valid``, ``thru_in_data[0..127]`` in the centre
    * - north
-     - the through-bus exit ``thru_out_valid``, ``thru_out_data[0..127]`` in
-       the centre (the ECO revision moves it to the east third)
+     - the through-bus exit ``thru_out_valid``, ``thru_out_data[0..127]``, in
+       the centre (base) or in the east third (ECO)
 
-The pin orders are written out as lists in ``flow/floorplan.tcl`` and placed
-from there on the routing tracks.
+The pin order files give each group's layer and stretch, and the pin table
+of each revision gives each pin's exact position.
 
 Clocks and resets
 -----------------
 
-``clk`` (75 MHz) and ``pclk`` (50 MHz) are unrelated. Inside the block the
-``clk`` tree has an insertion delay of at most 3.5 ns and a skew of at most
-0.6 ns over every sink, the macros' clock pins included, so that the port
-registers line up with the neighbours'. The port budgets (see
-``signoff/polaris_das.limits.toml``) count from the mean clock arrival at
-the registers. ``rst_n`` and ``presetn`` may be asserted at any time, each
-alone. In the shift mode ``test_mode`` bypasses the reset synchronizers,
-so the tester drives the resets onto the flops directly.
+``clk`` (75 MHz) and ``pclk`` (50 MHz) are unrelated. The port budgets count
+from the mean clock arrival at the block's registers, so balance the chip's
+clock to that arrival at the block's pins. At ss_100C_1v60 the block's
+registers see ``clk`` a mean 2.66 ns and ``pclk`` 2.18 ns after its pins,
+with the pins undriven (the views' session of the final run, which
+``make views`` prints), and you add your own driver on top. Over every
+``clk`` sink, the 16 SRAM clock pins included, the insertion delay is at
+most 3.5 ns and the skew at most 0.6 ns at both corners (the figures of the
+final run are in ``runs/README.rst``). The two revisions share the tree.
+
+``rst_n`` and ``presetn`` may be asserted at any time, each alone, and are
+released through the block's own synchronizers. After reset every control
+output is known, ``scan_out`` included, because each chain ends on a flop
+with a reset. In the shift mode ``test_mode`` bypasses the reset
+synchronizers, so the tester drives the resets onto the flops directly.
 
 Through-bus
 -----------
 
 The 128-bit raw-capture bus and its valid pass through exactly two ``clk``
 stages. The trace buffer controller must count them. Stage 1 stands at the
-entry pins and stage 2 in the middle band on the north side of the
-corridor. Their flops join scan chains 0 to 6.
+entry pins and stage 2 on the north side of the middle band, under the
+corridor between U0 and U1, in both revisions. Their flops join scan chains
+0 to 6.
 
 Power
 -----
@@ -100,7 +174,7 @@ Scan
 ----
 
 There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 run
-on ``clk`` and chain 7 on ``pclk``, so no chain crosses a clock domain. Shift
-with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns. In the
-functional mode ``scan_out`` carries the last flop of each chain and is not
-reset.
+on ``clk`` and chain 7 on ``pclk``, so no chain crosses a clock domain, and
+no chain ends on a synchronizer stage. Shift with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 40 ns. In the functional mode
+``scan_out`` carries the last flop of each chain, which the resets clear.
