@@ -115,6 +115,7 @@ $(eval $(call stage,4_route,flow/route.tcl flow/shift_mode.tcl constraints/shift
 $(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/4_route.odb))
 
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+$(BUILD)/4_route.spef: $(BUILD)/4_route.odb
 
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
