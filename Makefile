@@ -17,9 +17,13 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth equiv-place \
-        check-floorplan check-floorplan-case scan-shift scan-shift-case reset-x reset-x-case \
-        image route-image cts route finish gds pins views eco check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff check-views check-views-case check-eco-views  sram-slew sram-slew-case check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-clock-tree check-clock-tree-case signoff ci clean FORCE
+.PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth \
+        equiv-place check-floorplan check-floorplan-case scan-shift scan-shift-case \
+        reset-x reset-x-case image route-image cts route finish gds pins views eco \
+        check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff \
+        check-views check-views-case check-eco-views sram-slew sram-slew-case \
+        check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
+        eco-port-slack check-clock-tree check-clock-tree-case signoff ci clean FORCE
 
 all: place
 
@@ -411,7 +415,7 @@ check-eco-frozen-case: $(BUILD)/6_final.def
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
 BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x check-views check-views-case sram-slew
-ECO_CHECKS := check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views
+ECO_CHECKS := check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views eco-port-slack
 
 signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	@failed=""; \
@@ -438,6 +442,16 @@ check-clock-tree-final: $(BUILD)/6_final.def
 check-eco-clock-tree: $(ECO_BUILD)/6_final.def
 	TREE_DEF=$(ECO_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_ECO)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_ECO)/parasitics/ff_n40C_1v95.spef \
 	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
+
+# Port slack of the exit, ADC and phase stream groups on the sign-off's
+# parasitics: the base against its own and the revised budgets, then the ECO
+eco-port-slack: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	@for run in "$(BUILD) $(SDC) $(SIGNOFF_BASE)" "$(BUILD) $(ECO_SDC) $(SIGNOFF_BASE)" "$(ECO_BUILD) $(ECO_SDC) $(SIGNOFF_ECO)"; do \
+	  set -- $$run; \
+	  DB=$$1/6_final.odb SDC=$$2 SPEF_SLOW=$$3/parasitics/ss_100C_1v60.spef SPEF_FAST=$$3/parasitics/ff_n40C_1v95.spef \
+	    $(PNR) scripts/port_slack.tcl > $(ECO_BUILD)/logs/port_slack.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/port_slack.log; exit 1; }; \
+	  grep '^ports:' $(ECO_BUILD)/logs/port_slack.log; \
+	done
 
 # Scan shift and four-state reset on the ECO's netlist
 scan-shift-eco: $(ECO_BUILD)/6_final.v
