@@ -308,6 +308,42 @@ Runs
      - 0
      - 0
      - 2,436,335
+   * - 6a
+     - scan chains ending on reset flops, a trial SRAM slew limit
+     - routed, whole sign-off FAIL (clock slew at tt)
+     - +0.833
+     - 0.000
+     - +0.113
+     - 0
+     - 0
+     - not kept
+   * - 6b
+     - sink clusters of at most 60 um
+     - routed, whole sign-off PASS
+     - +0.891
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,444,569
+   * - 6c
+     - ``make signoff`` from an empty build, commit 3eb2b4a
+     - routed, whole sign-off PASS, both revisions
+     - +0.891
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,444,569
+   * - E3
+     - ECO revision of run 6c
+     - routed, whole sign-off PASS
+     - +0.892
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,446,040
 
 Overflow is the global router's, on met1 to met4 with the platform's
 uniform 0.2 adjustment, run on the placed design as an experiment. For runs
@@ -326,8 +362,12 @@ routes for run 5c, and on the router's extraction for the routed runs. Hold
 is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
 the routing stage's own global route, with its layer adjustments, and DRC is
 the count of the router's markers. Area is the design area after the tree
-stage. Run 5k is the current state of the routed layout, built with ``make
-finish gds views``.
+stage. Runs 6a to 6c and E3 give the setup and hold of the whole sign-off at
+ss_100C_1v60 and ff_n40C_1v95 and the design area after the tree stage (for
+E3, the base's plus the ECO's cells). Run 6c is the current state of both
+revisions and their hand-off: its routed database is the base revision's
+hand-off and the ECO's start, and ``make`` at commit 3eb2b4a, or at any later
+commit that leaves the base's stage inputs alone, rebuilds it exactly.
 
 Run 4 is the current state of the flow. Its worst setup paths at the slow
 corner lie in the compressor's multipliers and accumulators and in the laser
@@ -378,3 +418,8 @@ Records
   the final layout and views (runs 5c to 5k).
 * ``signoff_partial.rst``: the shift-mode removal, the bare ports, the
   slew and the npc spacing that sign-off found (runs 5e and 5g to 5k).
+* ``signoff.rst``: the first whole sign-off pass (run 5k).
+* ``closure.rst``: the closure of the base revision from an empty build
+  (runs 6a to 6c), against run 5k.
+* ``eco.rst``: the ECO's rounds, touched cells and port slack (runs E1 and
+  E3).

@@ -1,0 +1,94 @@
+Closure of the base revision
+============================
+
+Run 6c rebuilt the base revision from an empty build folder at commit
+3eb2b4a and signed it off with the project's own checks::
+
+   make signoff THREADS=8
+
+It took 47 minutes for both revisions on 8 threads, about 3 of them to
+build both layouts, 18 for the base's sign-off and 14 for the ECO's. The
+base's sign-off ended with:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 286 s
+   PASS  clocks       16 of 16 items passed, 379 s
+   PASS  mutants      2 of 2 items passed, 452 s
+   PASS  ir           2 of 2 items passed, 486 s
+   PASS  lvs          11 of 11 items passed, 666 s
+   PASS  drc          3 of 3 items passed, 1087 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS polaris_das: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passed on the same build: the floorplan and scan check,
+the clock tree on the sign-off's parasitics, the scan shift through all
+eight chains of the final netlist, the four-state reset check on the RTL,
+the synthesized netlist and the final netlist, the views check and its two
+failing cases, and the SRAM input slew. ``runs/signoff.csv`` holds the
+run's figures. Its routed database, ``build/polaris_das/6_final.odb``, is
+the base revision's hand-off and the ECO's start, and commit 3eb2b4a or any
+later commit that leaves the base's stage inputs alone rebuilds it exactly.
+
+What changed against run 5k
+---------------------------
+
+* The locked limits hold the outline of RTL freeze, and the floorplan sets
+  that core (2,980.34 by 1,754.40 um) instead of sizing it anew.
+* The pin orders moved into ``flow/pin_order.txt``. The pins stand where
+  they stood (same PINS section of the floorplan DEF).
+* Each scan chain ends on a flop with a reset, so ``scan_out`` is known
+  after reset. On the old order six of the eight chains ended on flops
+  without reset, and the four-state check on the layout netlist saw
+  ``scan_out`` unknown in all 1,500 cycles.
+* Every SRAM input that placement puts past 0.18 ns gets a buffer beside the
+  pin (329 pins in this run).
+* The clock sink clusters span at most 60 um. Run 6a, the first whole run
+  on the new scan order, failed the clocks check at tt_025C_1v80 with
+  162.5 ps against 150 ps at 64 pins: two coefficient words behind their
+  clock gates, each a cluster of 32 flops about 140 um across under one
+  clkbuf_16.
+* The views are written from the functional SDC with its driving cells held
+  off, and a views check reads them back.
+* New testbench cases kill five mutants that survived in run 5k's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5k
+     - Run 6c
+   * - verdict
+     - PASS
+     - PASS
+   * - setup slack, ss_100C_1v60
+     - +0.849 ns
+     - +0.891 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.078 ns
+     - +0.097 ns
+   * - clk insertion and skew at ss, every sink (own check, routed)
+     - 3.139 ns, 0.321 ns
+     - 2.899 ns, 0.359 ns
+   * - worst SRAM input slew at ss
+     - not measured (0.957 ns on a trial layout)
+     - 0.165 ns
+   * - static IR drop
+     - 1.43%
+     - 1.43%
+   * - mutants caught, all and control
+     - 86.7%, 85.0%
+     - 96.7%, 100%
+   * - lines, branches covered
+     - 98.6%, 98.2%
+     - 98.6%, 98.2%
+   * - standard cell area
+     - 396,324 um2
+     - 404,073 um2
+   * - power on the workload (estimate)
+     - 128.5 mW
+     - 129.8 mW
+
+The one mutant left (``lp_valid`` without its reset) is equivalent at the
+ports, as *Mutation survivors* in the plan review shows. Power and every
+figure at the SRAM pins rest on the SRAMs' typical view and are estimates.
