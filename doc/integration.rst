@@ -138,9 +138,10 @@ Clocks and resets
 ``clk`` (75 MHz) and ``pclk`` (50 MHz) are unrelated. The port budgets count
 from the mean clock arrival at the block's registers, so balance the chip's
 clock to that arrival at the block's pins. At ss_100C_1v60 the block's
-registers see ``clk`` a mean 2.66 ns and ``pclk`` 2.18 ns after its pins,
-with the pins undriven (the views' session of the final run, which
-``make views`` prints), and you add your own driver on top. Over every
+registers see ``clk`` a mean 2.35 ns and ``pclk`` 2.01 ns after its pins,
+with the pins undriven (the views' session of run 6c, which ``make views``
+prints), and you add your own driver on top. The sign-off, which drives
+the pins with a buf_4, measures 2.60 ns and 2.18 ns. Over every
 ``clk`` sink, the 16 SRAM clock pins included, the insertion delay is at
 most 3.5 ns and the skew at most 0.6 ns at both corners (the figures of the
 final run are in ``runs/README.rst``). The two revisions share the tree.
