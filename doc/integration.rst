@@ -85,6 +85,12 @@ block's own. ``make check-views`` reads the LEF and both views back as you
 would and checks the ports, their edges, the clock pins, the arcs and each
 budget at ss_100C_1v60.
 
+The port budgets in the SDC count from the mean clock arrival at the
+block's registers, which the SDC takes from the sign-off command's own SDC
+helper (``at_mean_arrival``). Where that helper is not installed, set the
+delays of each port group against the mean arrival given under *Clocks and
+resets* instead.
+
 The platform has one set of extraction rules, so both SPEF files come from
 the same extraction and differ only in the corner that timed them. The
 clock-to-output arcs of the slow view carry no OCV derate and are about 5%
