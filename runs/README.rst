@@ -335,6 +335,15 @@ Runs
      - 0
      - 0
      - 2,444,569
+   * - 6d
+     - ``make signoff`` from an empty build, commit 5604be9 (release 1.0)
+     - routed, whole sign-off and release runs PASS, both revisions
+     - +0.891
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,444,569
    * - E3
      - ECO revision of run 6c
      - routed, whole sign-off PASS
@@ -362,7 +371,7 @@ routes for run 5c, and on the router's extraction for the routed runs. Hold
 is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
 the routing stage's own global route, with its layer adjustments, and DRC is
 the count of the router's markers. Area is the design area after the tree
-stage. Runs 6a to 6c and E3 give the setup and hold of the whole sign-off at
+stage. Runs 6a to 6d and E3 give the setup and hold of the whole sign-off at
 ss_100C_1v60 and ff_n40C_1v95 and the design area after the tree stage (for
 E3, the base's plus the ECO's cells). Run 6c is the current state of both
 revisions and their hand-off: its routed database is the base revision's

@@ -30,6 +30,11 @@ run's figures. Its routed database, ``build/polaris_das/6_final.odb``, is
 the base revision's hand-off and the ECO's start, and commit 3eb2b4a or any
 later commit that leaves the base's stage inputs alone rebuilds it exactly.
 
+Run 6d repeated the same command from an empty build folder at commit
+5604be9, the release, in 41 minutes. It gave the same figures (the run
+left ``runs/signoff.csv`` unchanged), and ``signoff run --release`` then
+passed on both revisions.
+
 What changed against run 5k
 ---------------------------
 
