@@ -86,8 +86,8 @@ would and checks the ports, their edges, the clock pins, the arcs and each
 budget at ss_100C_1v60.
 
 The port budgets in the SDC count from the mean clock arrival at the
-block's registers, which the SDC takes from the sign-off command's own SDC
-helper (``at_mean_arrival``). Where that helper is not installed, set the
+block's registers, which the SDC takes from a procedure that the sign-off command installs
+(``at_mean_arrival``). Where that procedure is not installed, set the
 delays of each port group against the mean arrival given under *Clocks and
 resets* instead.
 
