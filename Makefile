@@ -20,7 +20,7 @@ SHELL := bash
 .PHONY: all tools function lint sim synth taps floorplan place early equiv equiv-synth \
         equiv-place check-floorplan check-floorplan-case scan-shift scan-shift-case \
         reset-x reset-x-case image route-image cts route finish gds pins views eco \
-        check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff \
+        check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff touched-cells-case \
         check-views check-views-case check-eco-views sram-slew sram-slew-case \
         check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
         eco-port-slack check-clock-tree check-clock-tree-case signoff ci clean FORCE
@@ -463,7 +463,7 @@ reset-x-eco: $(NETLIST) $(ECO_BUILD)/6_final.v
 # Hand-off views of both revisions
 # Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
 # SPEF at both corners, the SDC of each mode, the pin order and the pin
-# table. The ECO's touched-cell count comes from the sign-off's frozen check.
+# table. The ECO's touched-cell list is reconciled with the sign-off's frozen figures.
 HANDOFF := build/handoff
 
 handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco
@@ -485,11 +485,22 @@ handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco
 	  echo "handoff: $$revision in $$to"; \
 	done
 	@$(SIGNOFF) --out $(HANDOFF)/frozen --only frozen $(ECO_CONFIG) > $(HANDOFF)/frozen.log 2>&1 || { tail -20 $(HANDOFF)/frozen.log; exit 1; }
-	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  names = ["cells_added", "cells_removed", "cells_resized", "cells_moved"]; \
-	  lines = ["%s %s" % (name, figures[name]) for name in names] + ["cells_touched %d" % sum(figures[name] for name in names)]; \
-	  open(sys.argv[2], "w").write("\n".join(lines) + "\n"); print("handoff: eco " + ", ".join(lines))' \
-	  $(HANDOFF)/frozen/report.json $(HANDOFF)/eco/touched_cells.txt
+	@scripts/touched_cells.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/6_final.def \
+	  --figures $(HANDOFF)/frozen/report.json --out $(HANDOFF)/eco/touched_cells.txt
+	@$(MAKE) --no-print-directory touched-cells-case
+
+# The touched-cell list must fail against the sign-off's figures with the base
+# standing in for the ECO revision
+touched-cells-case: $(BUILD)/6_final.def
+	@echo "touched-cells-case: $(BUILD)/6_final.def as the ECO revision"
+	@test -s $(HANDOFF)/frozen/report.json || { echo "touched-cells-case: run make handoff first"; exit 1; }
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if scripts/touched_cells.py --start $< --final $< --figures $(HANDOFF)/frozen/report.json \
+	     --out $(ECO_CHECK_DIR)/touched_cells_case.txt > $(ECO_CHECK_DIR)/touched_cells_case.log 2>&1; then \
+	  echo "touched-cells-case: the list passed the base as the ECO"; exit 1; \
+	fi
+	@grep '^touched: added 0 differs from the sign-off' $(ECO_CHECK_DIR)/touched_cells_case.log
+	@echo "touched-cells-case: failed as it should"
 
 # Lock, design, bench and mutants from the sources alone
 function:

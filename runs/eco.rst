@@ -32,12 +32,49 @@ Rounds
    * - 3, route
      - routes the cut nets (27 markers after the first pass, none after the
        third), checks antennas, fills and checks the routing with the fill
-     - 12 antenna diodes added by the router, 0 routing violations
+     - 12 antenna diodes and 6 antenna load buffers (``antload*``,
+       ``buf_1`` with the output left open) added by the router's own
+       antenna repair, 0 routing violations
 
 The sign-off's frozen check counts 135 cells added, 0 removed, 0 resized and
 129 moved, 264 touched against the limit of 1,000, and 404 nets rerouted.
-The rounds' own counts add up to 141 added. The gap of 6 was not traced, and
-the sign-off's figure is the one that the goal holds.
+The rounds' own counts used to add up to 141 added, because round 3 was
+credited with the router's 12 diodes and not with its 6 load buffers. The
+sign-off counts the buffers, which are logic cells, and leaves the diodes
+out as it leaves out fill. 129 + 6 = 135.
+
+``make handoff`` writes ``touched_cells.txt`` into the ECO's hand-off
+folder with ``scripts/touched_cells.py``. The script compares the
+components of the base's and the ECO's final DEF, sorts each logic cell
+into added, removed, resized (same name, new master) or moved (same name
+and master, new place or orientation), and lists it by name, master and
+place. Fill, taps, decaps and the antenna diodes are listed apart and not
+counted. It fails unless every class equals the sign-off's figure, and
+``make touched-cells-case`` shows it failing with the base standing in for
+the ECO revision. On the build of run 6c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Masters
+   * - added
+     - 135
+     - 129 repair buffers (``load_slew*``: 78 buf_6, 30 buf_4, 18 buf_8,
+       2 buf_12, 1 buf_2) and 6 antenna load buffers (buf_1)
+   * - removed
+     - 0
+     -
+   * - resized
+     - 0
+     -
+   * - moved
+     - 129
+     - the exit port buffers (97 clkbuf_4, 32 buf_2)
+   * - not counted
+     - 12 diodes, 1,261 fill cells
+     - diode_2 from the router, fill_1 to fill_8 along the new wires
 
 Run E1, the first trial on an earlier base, timed round 2 on placement
 estimates. Design repair then saw 398 slew misses, most of them on the
