@@ -8,11 +8,12 @@ with placement parasitics, 5% OCV and 0.4 ns setup uncertainty. Hold is
 given at ff_n40C_1v95 with ideal clocks, so it is only a guide until the
 clock tree is built. The setup target after placement is -0.67 ns.
 
-You can repeat the current run with ``make place``, then check it with
+The released layouts are rebuilt and signed off by ``make signoff`` (runs
+6c and 6d below), and a placement alone by ``make place``, checked with
 ``make check-floorplan`` and ``make early``. The tools behind each make
-target are listed in ``tools/README.rst``. The picture of the placed layout
-is ``place.png`` in this folder, and ``make image`` draws a new one from
-``build/polaris_das/2_place.def``.
+target are listed in ``tools/README.rst``. The picture of the routed layout
+is ``route.png`` in this folder (``make route-image``), and ``place.png``
+shows an earlier placement (``make image``).
 
 Floorplan
 ---------
@@ -378,9 +379,10 @@ revisions and their hand-off: its routed database is the base revision's
 hand-off and the ECO's start, and ``make`` at commit 3eb2b4a, or at any later
 commit that leaves the base's stage inputs alone, rebuilds it exactly.
 
-Run 4 is the current state of the flow. Its worst setup paths at the slow
-corner lie in the compressor's multipliers and accumulators and in the laser
-CORDIC:
+The worst setup paths of the released layouts at ss_100C_1v60 lie in the
+compressor's multipliers and accumulators. These are the five worst clk
+paths of the sign-off's report of run 6c (``timing/func/ss_100C_1v60/setup.rpt``
+in the sign-off's folder).
 
 .. list-table::
    :header-rows: 1
@@ -388,23 +390,25 @@ CORDIC:
    * - Startpoint
      - Endpoint
      - Slack (ns)
-   * - ``u_pulse_compressor.window_phase[1]``
-     - ``u_pulse_compressor.product_ii[7][12]``
-     - 0.81
-   * - ``u_pulse_compressor.acc_re[5][2]``
-     - ``u_pulse_compressor.level[1].sum_re[1][18]``
-     - 0.88
-   * - ``u_pulse_compressor.product_restart``
-     - ``u_pulse_compressor.acc_im[1][17]``
-     - 0.89
-   * - ``u_pulse_compressor.product_ii[3][0]``
-     - ``u_pulse_compressor.acc_re[3][17]``
-     - 0.95
-   * - ``u_laser_phase.u_cordic.y[10][19]``
-     - ``u_laser_phase.u_cordic.y[11][19]``
-     - 0.97
+   * - ``u_pulse_compressor.window_phase[2]``
+     - ``u_pulse_compressor.product_qq[6][12]``
+     - +0.891
+   * - ``u_pulse_compressor.product_ii[1][0]``
+     - ``u_pulse_compressor.acc_re[1][17]``
+     - +0.908
+   * - ``u_pulse_compressor.window_phase[2]``
+     - ``u_pulse_compressor.product_qq[6][13]``
+     - +0.909
+   * - ``u_pulse_compressor.window_phase[2]``
+     - ``u_pulse_compressor.product_qq[8][12]``
+     - +0.946
+   * - ``u_pulse_compressor.product_ii[4][0]``
+     - ``u_pulse_compressor.acc_re[4][17]``
+     - +0.946
 
-The full list is in ``build/polaris_das/reports/2_place_setup_paths.rpt``.
+The other path groups keep far more: the reset paths (``rst_n``,
+``presetn``) +3.90 ns against their 6 ns bound, pclk +7.33 ns and the
+recovery checks +8.46 ns.
 
 Records
 -------
