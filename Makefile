@@ -245,16 +245,34 @@ pins: $(PIN_TABLE)
 
 # Block views, one corner a session
 VIEWS := $(BUILD)/views/$(DESIGN).lef
+VIEWS_FILES := constraints/views.sdc flow/views.tcl flow/derate_view.py flow/read_view.tcl tools/tools.mk
+
+# Views of one revision: build folder, SDC, log folder
+# The model writer derates the setup, hold and pulse checks but leaves the
+# clock-to-output and clock tree path delays underated. The second loop scales
+# each of those tables by its own derated over underated delay from the views
+# session, then reads the view back and times it through a wrapper.
+define write_views
+	@mkdir -p $(3)
+	@for corner in slow fast; do \
+	  BUILD=$(1) SDC=$(2) CORNER=$$corner $(PNR) flow/views.tcl > $(3)/views_$$corner.log 2>&1 || { tail -30 $(3)/views_$$corner.log; exit 1; }; \
+	  grep '^views:' $(3)/views_$$corner.log; \
+	done
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  view=$(1)/views/$(DESIGN)_$$corner; \
+	  flow/derate_view.py --model $${view}_model.lib --derates $${view}_derates.csv --out $$view.lib | tee $(3)/derate_$$corner.log; \
+	  VIEW=$$view.lib WRAPPER=$${view}_wrapper.v $(TIMING_CHECK) flow/read_view.tcl > $(3)/read_view_$$corner.log 2>&1 \
+	    || { tail -20 $(3)/read_view_$$corner.log; exit 1; }; \
+	  grep '^views:' $(3)/read_view_$$corner.log; \
+	done
+endef
 
 $(KEYS)/views.key: $(BUILD)/6_final.odb FORCE
-	$(call update_key,$(BUILD)/6_final.odb $(SDC) constraints/views.sdc flow/views.tcl tools/tools.mk)
+	$(call update_key,$(BUILD)/6_final.odb $(SDC) $(VIEWS_FILES))
 
 $(VIEWS): $(KEYS)/views.key
 	@echo "views: $(BUILD)/6_final.odb"
-	@for corner in slow fast; do \
-	  CORNER=$$corner $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
-	  grep '^views:' $(LOGS)/views_$$corner.log; \
-	done
+	$(call write_views,$(BUILD),$(SDC),$(LOGS))
 
 views: $(VIEWS)
 
@@ -262,14 +280,33 @@ views: $(VIEWS)
 # The insertion delays are the mean register arrivals at ss that the views'
 # session measured, which the integration notes give the chip.
 views_insertion = $$(sed -n 's/^views: mean \(p\?clk\) arrival at the registers \([0-9.]*\) ns$$/--insertion \1=\2/p' $(1)/views_slow.log)
-VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order flow/pin_order.txt $(call views_insertion,$(LOGS))
-VIEWS_CASES := tests/cases/views_pin_moved.rule tests/cases/views_arc_missing.rule
+view_tables = --paths slow=$(1)/view_paths_slow.csv --paths fast=$(1)/view_paths_fast.csv
+VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order flow/pin_order.txt $(call views_insertion,$(LOGS)) \
+  $(call view_tables,$(CHECKS))
+VIEWS_CASES := tests/cases/views_pin_moved.rule tests/cases/views_arc_missing.rule tests/cases/views_underated.rule
 
-check-views: $(VIEWS)
+# Derated output paths of the final layout on each view's parasitics: build
+# folder, SDC, table folder
+define view_paths
+	@mkdir -p $(3)
+	@for corner in slow fast; do \
+	  BUILD=$(1) SDC=$(2) CORNER=$$corner TABLE=$(3)/view_paths_$$corner.csv $(TIMING_CHECK) scripts/view_paths.tcl \
+	    > $(3)/view_paths_$$corner.log 2>&1 || { tail -20 $(3)/view_paths_$$corner.log; exit 1; }; \
+	  grep '^paths:' $(3)/view_paths_$$corner.log; \
+	done
+endef
+
+VIEW_PATHS := $(CHECKS)/view_paths_slow.csv
+
+$(VIEW_PATHS): $(VIEWS) $(BUILD)/6_final.def scripts/view_paths.tcl
+	@echo "view paths: $(BUILD)/6_final.def"
+	$(call view_paths,$(BUILD),$(SDC),$(CHECKS))
+
+check-views: $(VIEWS) $(VIEW_PATHS)
 	@echo "check-views: $(BUILD)/views"
 	$(VIEWS_CHECK)
 
-check-views-case: $(VIEWS)
+check-views-case: $(VIEWS) $(VIEW_PATHS)
 	@mkdir -p $(LOGS)
 	@for case in $(VIEWS_CASES); do \
 	  name=$$(basename $$case .rule); \
@@ -284,7 +321,7 @@ check-views-case: $(VIEWS)
 
 check-eco-views: $(ECO_VIEWS)
 	scripts/check_views.py --views $(ECO_BUILD)/views --pin-order eco/pin_order.txt $(call views_insertion,$(ECO_BUILD)/logs) \
-	  --budget adc=6.7 --budget phase_out=6.7 --budget thru_out=7.3
+	  $(call view_tables,$(ECO_BUILD)/checks) --budget adc=6.7 --budget phase_out=6.7 --budget thru_out=7.3
 
 # Slew at the SRAM inputs of the routed layout
 sram-slew: $(BUILD)/6_final.odb
@@ -345,14 +382,21 @@ $(eval $(call eco_round,3_route,6_final,eco/3_route.tcl,$(ECO_BUILD)/2_repair.od
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
 
 $(KEYS)/eco_views.key: $(ECO_BUILD)/6_final.odb FORCE
-	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) constraints/views.sdc flow/views.tcl tools/tools.mk)
+	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) $(VIEWS_FILES))
 
 $(ECO_VIEWS): $(KEYS)/eco_views.key
 	@echo "eco views: $(ECO_BUILD)/6_final.odb"
-	@for corner in slow fast; do \
-	  BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) CORNER=$$corner $(PNR) flow/views.tcl > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	  grep '^views:' $(ECO_BUILD)/logs/views_$$corner.log; \
-	done
+	$(call write_views,$(ECO_BUILD),$(ECO_SDC),$(ECO_BUILD)/logs)
+
+ECO_VIEW_PATHS := $(ECO_BUILD)/checks/view_paths_slow.csv
+
+$(ECO_VIEW_PATHS): $(ECO_VIEWS) $(ECO_BUILD)/6_final.def scripts/view_paths.tcl
+	@echo "eco view paths: $(ECO_BUILD)/6_final.def"
+	$(call view_paths,$(ECO_BUILD),$(ECO_SDC),$(ECO_BUILD)/checks)
+
+# Named here, where the ECO's paths are known, since prerequisites are
+# expanded as the rule is read.
+check-eco-views: $(ECO_VIEWS) $(ECO_VIEW_PATHS)
 
 $(ECO_BUILD)/pin_table.csv: $(ECO_BUILD)/6_final.odb flow/pin_table.tcl
 	@DB=$< TABLE=$@ $(PNR) flow/pin_table.tcl > $(ECO_BUILD)/logs/pin_table.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/pin_table.log; exit 1; }

@@ -229,6 +229,23 @@ RTL.
        pulse start.
      - ``+test=cut`` (commit held while the pulse end drains, enable again
        while the pulse end drains), mutation check
+   * - C9
+     - The model writer derates the setup and hold checks of the Liberty
+       views but not their delay arcs, so the slow view's clock-to-output
+       arcs were 4.7% (up to 0.27 ns) shorter than the block's derated
+       paths, and the fast view's early arcs 5.3% longer.
+     - medium
+     - The views step scales each clock-to-output and clock tree path table
+       by the derated over the underated delay of its own pin, edge and
+       clock, late on the latest arc and early on the earliest. The setup
+       and hold arcs are kept as written, since they matched the timer's
+       late data less early clock plus library setup (and the reverse for
+       hold) at ``phase_ready``. Each view is read back and timed through a
+       wrapper.
+     - ``make check-views`` and ``check-eco-views`` (each arc within 2% of
+       the derated path measured on the view's SPEF), and the failing case
+       of ``make check-views-case`` with the slow view's arcs scaled back
+       by 1/1.05
 
 Mutation survivors
 ------------------

@@ -85,6 +85,87 @@ block's own. ``make check-views`` reads the LEF and both views back as you
 would and checks the ports, their edges, the clock pins, the arcs and each
 budget at ss_100C_1v60.
 
+Both views carry the block's OCV derates (late 1.05 and early 0.95 on cells
+and wires, 1.10 and 0.90 on the SRAMs), so you need no margin of your own
+for them. The timer's model writer derates the setup, hold and pulse width
+checks itself, each with the late and early side that the check takes
+(setup is late data less early clock plus the library setup, hold is late
+clock less early data plus the library hold). It leaves the delay arcs
+underated, so the views step scales them afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Derate in both views
+   * - ``setup_rising``, ``hold_rising``, ``min_pulse_width``, ``minimum_period``
+     - as the model writer wrote them
+   * - ``rising_edge`` (clock to output), the group without ``sdf_cond``
+     - late, the latest path
+   * - ``rising_edge``, the group with ``sdf_cond`` (the writer's early arc)
+     - early, the earliest path
+   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     - late and early
+
+Each delay table is multiplied by a factor of its own pin, edge, clock and
+side: the derated delay over the underated one, both measured by the timer in
+the session that writes the view, at the view's conditions (clock pins
+undriven, 0.020 pF on each output). The slew tables are kept, because the
+timer derates delays and not slews, as are every index and attribute. The
+factor is exact at that point. It is exact at every other point of a table
+too where all cells and wires of the path carry one derate, and only
+approximate where a path mixes the SRAMs' 10% with the cells' 5%. No output
+path of either revision passes through an SRAM, and every factor came out at
+1.0500 late and 0.9500 early.
+
+``make check-views`` and ``make check-eco-views`` hold each late clock-to-output
+arc of the slow view, and each early one of the fast view, within 2% of the
+block's own derated path from the clock pin to the port. The paths are
+measured in a separate timer session on the final layout with the view's
+SPEF, which fails if an output has no clocked path. In the runs that brought
+in the derates (``make views`` and ``make check-views`` on the current build
+of the base revision, 4 threads) every arc was within 0.3% of its path, and
+``make check-eco-views`` found the same for the ECO revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, edge
+     - Slow view before
+     - Slow view now
+     - Derated path at ss
+     - Fast view now (early)
+     - Derated path at ff
+   * - ``phase_valid``, fall
+     - 4.151 ns
+     - 4.359 ns
+     - 4.358 ns
+     - 1.529 ns
+     - 1.529 ns
+   * - ``phase_data[0]``, fall
+     - 4.599 ns
+     - 4.829 ns
+     - 4.829 ns
+     - 1.689 ns
+     - 1.689 ns
+   * - ``thru_out_data[0]``, rise
+     - 3.905 ns
+     - 4.100 ns
+     - 4.099 ns
+     - 1.454 ns
+     - 1.455 ns
+   * - ``apb_prdata[0]``, rise
+     - 3.955 ns
+     - 4.153 ns
+     - 4.152 ns
+     - 1.431 ns
+     - 1.431 ns
+
+The figures are those of the base revision, read at a clock slew of 0 and
+0.020 pF plus the pin's own capacitance. The earlier views were 4.7% short
+at ss, and their early arcs were 5.3% long at ff, which was optimistic for
+hold at your side.
+
 The port budgets in the SDC count from the mean clock arrival at the
 block's registers, which the SDC takes from a procedure that the sign-off command installs
 (``at_mean_arrival``). Where that procedure is not installed, set the
@@ -92,10 +173,7 @@ delays of each port group against the mean arrival given under *Clocks and
 resets* instead.
 
 The platform has one set of extraction rules, so both SPEF files come from
-the same extraction and differ only in the corner that timed them. The
-clock-to-output arcs of the slow view carry no OCV derate and are about 5%
-(0.27 ns) shorter than the block's derated paths, so keep that margin on
-the chip side.
+the same extraction and differ only in the corner that timed them.
 
 Estimates
 ---------

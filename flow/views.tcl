@@ -64,10 +64,79 @@ foreach clock {clk pclk} {
 }
 
 # Write the timing model
-set model $views/polaris_das_$corner_name.lib
+# The model writer derates the setup, hold and pulse checks but leaves the
+# clock-to-output and clock tree path delays underated. The views target
+# scales those from the table below into polaris_das_$corner_name.lib.
+set model $views/polaris_das_${corner_name}_model.lib
 write_timing_model -library_name polaris_das_$corner_name -cell_name polaris_das $model
 puts "views: setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns"
 puts "views: wrote $model and $spef"
+
+# Record the delays with and without the derates
+proc port_arrivals {port} {
+  with_output_to_variable text [list report_arrival -digits 6 $port]
+  set found {}
+  foreach {- clock rise_early rise_late fall_early fall_late} \
+      [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text] {
+    dict set found $clock [list $rise_early $rise_late $fall_early $fall_late]
+  }
+  if {![dict size $found]} {
+    error "views: no clock reaches [get_name $port]"
+  }
+  return $found
+}
+
+proc clock_latencies {clock} {
+  with_output_to_variable text [list report_clock_latency -clocks $clock -digits 6]
+  set found {}
+  foreach edge {rise fall} {
+    set section 0
+    set times {}
+    foreach line [split $text \n] {
+      if {[string trim $line] eq "$edge -> $edge"} {
+        set section 1
+      } elseif {$section && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
+        set times [list $early $late]
+        break
+      }
+    }
+    if {![llength $times]} {
+      error "views: no $edge latency of $clock in report_clock_latency"
+    }
+    lappend found {*}$times
+  }
+  return $found
+}
+
+proc delays {} {
+  set found {}
+  foreach port [all_outputs] {
+    dict for {clock times} [port_arrivals $port] {
+      dict set found [list rising_edge [get_name $port] $clock] $times
+    }
+  }
+  foreach clock {clk pclk} {
+    dict set found [list clock_tree_path $clock $clock] [clock_latencies $clock]
+  }
+  return $found
+}
+
+set derated [delays]
+unset_timing_derate
+set underated [delays]
+set table $views/polaris_das_${corner_name}_derates.csv
+set out [open $table w]
+puts $out "kind,pin,clock,edge,timing,derated,underated"
+dict for {key times} $derated {
+  if {![dict exists $underated $key]} {
+    error "views: $key has no underated delay"
+  }
+  foreach {edge timing} {rise early rise late fall early fall late} derate $times plain [dict get $underated $key] {
+    puts $out "[join $key ,],$edge,$timing,$derate,$plain"
+  }
+}
+close $out
+puts "views: wrote $table, [dict size $derated] delays with and without the derates"
 
 # Write the abstract and the constraints once
 if {$corner eq "slow"} {

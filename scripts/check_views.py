@@ -17,6 +17,11 @@ UNCERTAINTY = 0.4
 EDGES = ("north", "south", "east", "west")
 SHOWN = 12
 
+# Ports whose clock-to-output figures are printed beside the worst
+SAMPLES = ("phase_valid", "phase_data[0]", "thru_out_data[0]", "apb_prdata[0]")
+DERATED_CHECKS = {"slow": "clock-to-output at ss_100C_1v60 against the derated paths",
+                  "fast": "minimum clock-to-output at ff_n40C_1v95 against the derated paths"}
+
 # The slave ignores address bits 1:0, so they reach no gate and have no arcs.
 UNUSED = ("apb_paddr[0]", "apb_paddr[1]")
 
@@ -474,8 +479,12 @@ def read_case(path):
             edits.append(("move", fields[1], fields[2], float(fields[3])))
         elif fields[0] == "drop" and len(fields) == 4 and fields[1] in CORNERS:
             edits.append(("drop", fields[1], fields[2], fields[3]))
+        elif fields[0] == "scale" and len(fields) == 5 and fields[1] in CORNERS and fields[3] == "rising_edge" \
+                and re.fullmatch(r"\d+(\.\d+)?", fields[4]):
+            edits.append(("scale", fields[1], fields[2], float(fields[4])))
         else:
-            raise Unreadable(f"{path}:{number}: not 'move PIN EDGE UM' or 'drop CORNER PIN TIMING_TYPE'")
+            raise Unreadable(f"{path}:{number}: not 'move PIN EDGE UM', 'drop CORNER PIN TIMING_TYPE' "
+                             f"or 'scale CORNER PINS rising_edge FACTOR'")
     if not edits:
         raise Unreadable(f"{path}: no edits")
     return edits
@@ -526,6 +535,60 @@ def drop_arc(lib_text, pin, timing_type):
     return lib_text[:line_start] + lib_text[position + 2:]
 
 
+# Scale the delay tables of every clock-to-output arc of the matching pins
+def scale_arcs(lib_text, pattern, factor):
+    def scale_row(row):
+        return '"' + ",".join(f"{float(value) * factor:.6g}" for value in row.group(1).split(",")) + '"'
+
+    def scale_table(table):
+        return table.group(1) + re.sub(r'"([^"]*)"', scale_row, table.group(2)) + table.group(3)
+
+    pieces = []
+    done = 0
+    pin = None
+    pins = set()
+    for found in re.finditer(r'\bpin\("([^"]+)"\)\s*\{|\btiming\(\)\s*\{', lib_text):
+        if found.group(1) is not None:
+            pin = found.group(1)
+            continue
+        depth = 0
+        end = found.end() - 1
+        while True:
+            depth += {"{": 1, "}": -1}.get(lib_text[end], 0)
+            end += 1
+            if depth == 0:
+                break
+        group = lib_text[found.start():end]
+        if pin is None or not fnmatch.fnmatchcase(pin, pattern) or not re.search(r"timing_type\s*:\s*rising_edge\s*;", group):
+            continue
+        pins.add(pin)
+        pieces += [lib_text[done:found.start()],
+                   re.sub(r"(\bcell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()(.*?)(\);)", scale_table, group, flags=re.S)]
+        done = end
+    pieces.append(lib_text[done:])
+    if not pins:
+        raise Unreadable(f"case: no pin matching {pattern} has a rising_edge arc")
+    return "".join(pieces), pins
+
+
+# Derated output paths from the timer: {(port, clock): {(edge, timing): ns}}
+def read_paths(path, corner):
+    lines = path.read_text().splitlines()
+    if len(lines) < 3 or not lines[0].startswith(f"# {corner} ") or lines[1] != "port,clock,rise_early,rise_late,fall_early,fall_late":
+        raise Unreadable(f"{path}: not a table of derated paths at {corner}")
+    paths = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split(",")
+        try:
+            times = [float(field) for field in fields[2:]]
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: can't read {line!r}")
+        if len(fields) != 6 or (fields[0], fields[1]) in paths:
+            raise Unreadable(f"{path}:{number}: {line!r} is no new port and clock with four times")
+        paths[(fields[0], fields[1])] = dict(zip([("rise", "early"), ("rise", "late"), ("fall", "early"), ("fall", "late")], times))
+    return paths
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the block's LEF and Liberty views as an integrator and check them.")
     parser.add_argument("--views", default="build/polaris_das/views", help="folder with the LEF and Liberty views")
@@ -540,6 +603,10 @@ def main():
     parser.add_argument("--data-slew", type=float, default=0.2, help="input pin slew (ns) at which the setup arcs are read")
     parser.add_argument("--load", type=float, default=0.020,
                         help="load (pF) that the chip puts on each output, beside the pin's own capacitance")
+    parser.add_argument("--paths", action="append", default=[], metavar="CORNER=FILE",
+                        help="table of the derated output paths that the timer measured at slow and at fast")
+    parser.add_argument("--path-tolerance", type=float, default=0.02,
+                        help="share by which a clock-to-output arc may differ from its derated path")
     parser.add_argument("--case", help="rule that breaks a copy of the views; the run must then fail on it")
     parser.add_argument("--out", help="folder for the broken copy of a case")
     args = parser.parse_args()
@@ -563,6 +630,15 @@ def main():
     missing = sorted({clock for clock, *_ in budgets.values()} - set(insertion))
     if missing:
         stop(f"no --insertion for {', '.join(missing)}; take it from the integration notes")
+    path_files = {}
+    for entry in args.paths:
+        name, _, value = entry.partition("=")
+        if name not in CORNERS or not value:
+            stop(f"--paths {entry}: name slow or fast and give the table")
+        path_files[name] = Path(value)
+    missing = sorted(set(CORNERS) - set(path_files))
+    if missing:
+        stop(f"no --paths for {', '.join(missing)}; measure the derated output paths first")
     for clock, value in sorted(insertion.items()):
         print(f"views: insertion of {clock} at ss {value:.3f} ns (period {CLOCKS[clock]} ns, uncertainty {UNCERTAINTY} ns)",
               flush=True)
@@ -574,7 +650,7 @@ def main():
     files = {"lef": views / f"{DESIGN}.lef"}
     for corner, (name, _, _) in CORNERS.items():
         files[corner] = views / f"{DESIGN}_{name}.lib"
-    for path in list(files.values()) + [Path(args.pin_order), Path(args.interface)]:
+    for path in list(files.values()) + list(path_files.values()) + [Path(args.pin_order), Path(args.interface)]:
         if not path.is_file():
             stop(f"{path} is missing")
 
@@ -601,6 +677,13 @@ def main():
                     expected.add("pin edges")
                     broken.add(pin)
                     print(f"views: case {args.case}: {pin} moved to the {edge} edge at {along} um", flush=True)
+                elif edit[0] == "scale":
+                    _, corner, pattern, factor = edit
+                    texts[corner], pins = scale_arcs(texts[corner], pattern, factor)
+                    expected.add(DERATED_CHECKS[corner])
+                    broken |= pins
+                    print(f"views: case {args.case}: rising_edge arcs of {len(pins)} pins matching {pattern} "
+                          f"scaled by {factor} in the {corner} view", flush=True)
                 else:
                     _, corner, pin, timing_type = edit
                     texts[corner] = drop_arc(texts[corner], pin, timing_type)
@@ -632,6 +715,10 @@ def main():
             libraries[corner] = Liberty(files[corner])
             print(f"views: {files[corner]}: library {libraries[corner].library.args[0]}, "
                   f"{len(libraries[corner].pins)} pins", flush=True)
+        paths = {}
+        for corner, path in path_files.items():
+            paths[corner] = read_paths(path, CORNERS[corner][0])
+            print(f"views: {path}: derated paths to {len(paths[corner])} outputs at {CORNERS[corner][0]}", flush=True)
     except (Unreadable, ValueError, IndexError) as error:
         stop(f"can't read the views: {error}")
 
@@ -785,6 +872,50 @@ def main():
         problems.append(str(error))
     checks.report("corners apart", problems, f"{compared} clock-to-output arcs faster at ff_n40C_1v95 than at ss_100C_1v60")
 
+    # Check the clock-to-output arcs against the block's derated paths
+    # The slow view's late arcs must carry the late derate and the fast view's
+    # early arcs the early one. The writer puts the early arcs in the groups
+    # with an sdf_cond. The arcs are read at the timer's own conditions.
+    for corner, library in libraries.items():
+        timing = "late" if corner == "slow" else "early"
+        problems = []
+        compared = []
+        outputs = [pin for pin in library.pins if library.direction(pin) == "output"]
+        for bit in outputs:
+            for clock in CLOCKS:
+                arcs = [arc for arc in library.arcs(bit, "rising_edge", clock)
+                        if ("sdf_cond" in arc.attributes) == (timing == "early")]
+                path = paths[corner].get((bit, clock))
+                if not arcs and not path:
+                    continue
+                if not arcs:
+                    problems.append(f"{bit} has a derated path from {clock} but no {timing} rising_edge arc")
+                    continue
+                if not path:
+                    problems.append(f"{bit}: no derated path from {clock} measured for its {timing} arc")
+                    continue
+                point = {"input_net_transition": args.clock_slew, "total_output_net_capacitance": library.load(bit, args.load)}
+                for edge in ("rise", "fall"):
+                    try:
+                        pick = max if timing == "late" else min
+                        arc = pick(library.table(table, point) for found in arcs for table in found.find(f"cell_{edge}"))
+                    except (Unreadable, ValueError) as error:
+                        problems.append(f"{bit}: {timing} {edge} arc from {clock} not readable ({error})")
+                        continue
+                    target = path[(edge, timing)]
+                    error = (arc - target) / target
+                    compared.append((abs(error), bit, clock, edge, arc, target, error))
+                    if abs(error) > args.path_tolerance:
+                        problems.append(f"{bit} from {clock}: {edge} arc {arc:.3f} ns against the derated path "
+                                        f"{target:.3f} ns, {error:+.1%}")
+        extra = sorted({port for port, _ in paths[corner]} - set(outputs))
+        problems += [f"{port} has a derated path but is no output of the view" for port in extra]
+        for _, bit, clock, edge, arc, target, error in [row for row in compared if row[1] in SAMPLES] + sorted(compared)[-1:]:
+            print(f"views: {CORNERS[corner][0]} {bit} from {clock}, {timing} {edge}: arc {arc:.3f} ns, "
+                  f"derated path {target:.3f} ns ({error:+.2%})", flush=True)
+        checks.report(DERATED_CHECKS[corner], problems,
+                      f"{len(compared)} {timing} arcs within {args.path_tolerance:.0%} of the derated paths")
+
     # Check the insertion against the slow view's clock tree
     problems = []
     point = {"input_net_transition": args.clock_slew}
@@ -865,7 +996,8 @@ def main():
         for name in missed:
             print(f"views: case: {name} did not fail", flush=True)
         if not unexplained and not missed:
-            print(f"views: case: each failure comes from {', '.join(sorted(broken))}", flush=True)
+            named = ", ".join(sorted(broken)) if len(broken) <= SHOWN else f"{len(broken)} pins of the case"
+            print(f"views: case: each failure comes from {named}", flush=True)
     print("views: FAIL" if checks.failed else "views: PASS", flush=True)
     return 1 if checks.failed else 0
 
