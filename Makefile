@@ -23,7 +23,8 @@ SHELL := bash
         check-clock-tree-final check-eco-clock-tree scan-shift-eco reset-x-eco handoff touched-cells-case \
         check-views check-views-case check-eco-views sram-slew sram-slew-case \
         check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
-        eco-port-slack check-clock-tree check-clock-tree-case signoff ci clean FORCE
+        eco-port-slack check-clock-tree check-clock-tree-case check-handoff-sdc check-handoff-sdc-case \
+        signoff ci clean FORCE
 
 all: place
 
@@ -454,7 +455,7 @@ check-eco-frozen-case: $(BUILD)/6_final.def
 	@grep -q '^eco-frozen: 2 of [0-9]* checks failed' $(ECO_CHECK_DIR)/check_eco_frozen_case.log
 	@echo "check-eco-frozen-case: failed as it should"
 
-# Whole sign-off of both revisions, with the own checks of each
+# Whole sign-off of both revisions, with the own checks of each and the hand-off
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
@@ -475,8 +476,10 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: hand-off of both revisions"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions and every own check passed"
+	echo "signoff: both revisions, their hand-off and every own check passed"
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
@@ -504,26 +507,45 @@ scan-shift-eco: $(ECO_BUILD)/6_final.v
 reset-x-eco: $(NETLIST) $(ECO_BUILD)/6_final.v
 	CHECKS=$(ECO_BUILD)/checks SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(NETLIST) LAYOUT_NETLIST=$(ECO_BUILD)/6_final.v scripts/reset_x.sh
 
+# Hand-off SDCs of each mode and corner, with every port delay resolved
+# Each revision's delays count from its own arrivals on its hand-off netlist and SPEF.
+HANDOFF_SDC_INPUTS := constraints/shift.sdc flow/handoff_sdc.py flow/handoff_sdc.tcl tools/tools.mk
+HANDOFF_SDCS := $(BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc $(ECO_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc
+
+define handoff_sdc
+$(KEYS)/handoff_sdc_$(1).key: $(2)/views/$(DESIGN).lef $(2)/6_final.v FORCE
+	$$(call update_key,$(2)/6_final.v $(2)/views/$(DESIGN)_ss_100C_1v60.spef $(2)/views/$(DESIGN)_ff_n40C_1v95.spef $(3) $(HANDOFF_SDC_INPUTS))
+
+$(2)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc: $(KEYS)/handoff_sdc_$(1).key
+	@echo "handoff sdc: $(1) from $(3) and constraints/shift.sdc"
+	@TIMING_CHECK='$$(TIMING_CHECK)' flow/handoff_sdc.py --revision $(4) --func $(3) --shift constraints/shift.sdc \
+	  --netlist $(2)/6_final.v --views $(2)/views --out $(2)/handoff_sdc
+endef
+
+$(eval $(call handoff_sdc,base,$(BUILD),$(SDC),base))
+$(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO))
+
 # Hand-off views of both revisions
 # Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
-# SPEF at both corners, the SDC of each mode, the pin order and the pin
-# table. The ECO's touched-cell list is reconciled with the sign-off's frozen figures.
+# SPEF at both corners, the resolved SDC of each mode and corner, the pin order
+# and the pin table. The ECO's touched-cell list is reconciled with the
+# sign-off's frozen figures, and the hand-off SDCs are checked last.
 HANDOFF := build/handoff
 
-handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco
+handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco $(HANDOFF_SDCS)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
 	@for revision in base eco; do \
-	  if [ $$revision = base ]; then from=$(BUILD); sdc=$(SDC); order=flow/pin_order.txt; \
-	  else from=$(ECO_BUILD); sdc=$(ECO_SDC); order=eco/pin_order.txt; fi; \
+	  if [ $$revision = base ]; then from=$(BUILD); order=flow/pin_order.txt; \
+	  else from=$(ECO_BUILD); order=eco/pin_order.txt; fi; \
 	  to=$(HANDOFF)/$$revision; \
 	  cp $$from/6_final.gds $$to/$(DESIGN).gds; \
 	  cp $$from/6_final.v $$to/$(DESIGN).v; \
 	  cp $$from/views/$(DESIGN).lef $$to/; \
 	  for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    cp $$from/views/$(DESIGN)_$$corner.lib $$from/views/$(DESIGN)_$$corner.spef $$to/; \
+	    cp $$from/handoff_sdc/$(DESIGN)_func_$$corner.sdc $$from/handoff_sdc/$(DESIGN)_shift_$$corner.sdc $$to/; \
 	  done; \
-	  cp $$sdc $$to/$(DESIGN)_func.sdc; \
-	  cp constraints/shift.sdc $$to/$(DESIGN)_shift.sdc; \
+	  rm -f $$from/views/$(DESIGN).sdc; \
 	  cp $$order $$to/pin_order.txt; \
 	  cp $$from/pin_table.csv $$to/; \
 	  echo "handoff: $$revision in $$to"; \
@@ -531,7 +553,7 @@ handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco
 	@$(SIGNOFF) --out $(HANDOFF)/frozen --only frozen $(ECO_CONFIG) > $(HANDOFF)/frozen.log 2>&1 || { tail -20 $(HANDOFF)/frozen.log; exit 1; }
 	@scripts/touched_cells.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/6_final.def \
 	  --figures $(HANDOFF)/frozen/report.json --out $(HANDOFF)/eco/touched_cells.txt
-	@$(MAKE) --no-print-directory touched-cells-case
+	@$(MAKE) --no-print-directory touched-cells-case check-handoff-sdc check-handoff-sdc-case
 
 # The touched-cell list must fail against the sign-off's figures with the base
 # standing in for the ECO revision
@@ -545,6 +567,29 @@ touched-cells-case: $(BUILD)/6_final.def
 	fi
 	@grep '^touched: added 0 differs from the sign-off' $(ECO_CHECK_DIR)/touched_cells_case.log
 	@echo "touched-cells-case: failed as it should"
+
+# Hand-off SDCs read in a plain timer against the specification's budgets
+HANDOFF_CHECK = TIMING_CHECK='$(TIMING_CHECK)' scripts/check_handoff_sdc.py --handoff $(HANDOFF)
+HANDOFF_SDC_CASES := tests/cases/handoff_sdc_source.rule tests/cases/handoff_sdc_looser.rule
+
+check-handoff-sdc:
+	@echo "check-handoff-sdc: $(HANDOFF)"
+	@$(HANDOFF_CHECK) --out $(CHECKS)/handoff_sdc
+
+# The check must fail on an SDC that still loads the sign-off's procedures,
+# and on one port delay 1 ns looser than its budget
+check-handoff-sdc-case:
+	@mkdir -p $(CHECKS)
+	@for case in $(HANDOFF_SDC_CASES); do \
+	  name=$$(basename $$case .rule); \
+	  echo "check-handoff-sdc-case: $$case"; \
+	  if $(HANDOFF_CHECK) --case $$case --out $(CHECKS)/$$name > $(CHECKS)/check_$$name.log 2>&1; then \
+	    echo "check-handoff-sdc-case: the check passed $$case"; exit 1; \
+	  fi; \
+	  grep -E '^handoff-check: (case|FAIL)|^handoff-check:   ' $(CHECKS)/check_$$name.log; \
+	  grep -q '^handoff-check: case: each failure comes from the case' $(CHECKS)/check_$$name.log || exit 1; \
+	done
+	@echo "check-handoff-sdc-case: failed as it should"
 
 # Lock, design, bench and mutants from the sources alone
 function:

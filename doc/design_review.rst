@@ -246,6 +246,18 @@ RTL.
        the derated path measured on the view's SPEF), and the failing case
        of ``make check-views-case`` with the slow view's arcs scaled back
        by 1/1.05
+   * - C10
+     - The hand-off SDCs sourced the sign-off's procedures and took every
+       port delay from ``at_mean_arrival``, which an integrator's timer
+       lacks, so no port budget could be read outside the sign-off machine.
+     - high
+     - ``make handoff`` writes one SDC per revision, mode and corner with
+       each port delay resolved against that corner's arrivals on the
+       hand-off netlist and SPEF (*Hand-off SDC* in :doc:`integration`),
+       and checks that every port slack matches the mode SDC's. The views
+       no longer copy the mode SDC.
+     - ``make check-handoff-sdc`` and its two failing cases (the ``source``
+       line left in, one ADC input 1 ns looser)
 
 Mutation survivors
 ------------------

@@ -71,7 +71,8 @@ Views
    * - parasitics
      - ``polaris_das_ss_100C_1v60.spef``, ``polaris_das_ff_n40C_1v95.spef``
    * - constraints
-     - ``polaris_das_func.sdc``, ``polaris_das_shift.sdc``
+     - ``polaris_das_MODE_CORNER.sdc`` for the modes ``func`` and ``shift``
+       at each corner (see *Hand-off SDC*)
    * - pin order and pin table
      - ``pin_order.txt``, ``pin_table.csv`` (each pin's edge, layer and
        position in um)
@@ -166,14 +167,110 @@ The figures are those of the base revision, read at a clock slew of 0 and
 at ss, and their early arcs were 5.3% long at ff, which was optimistic for
 hold at your side.
 
-The port budgets in the SDC count from the mean clock arrival at the
-block's registers, which the SDC takes from a procedure that the sign-off command installs
-(``at_mean_arrival``). Where that procedure is not installed, set the
-delays of each port group against the mean arrival given under *Clocks and
-resets* instead.
-
 The platform has one set of extraction rules, so both SPEF files come from
 the same extraction and differ only in the corner that timed them.
+
+Hand-off SDC
+------------
+
+Each revision's folder holds four SDC files, one for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ss_100C_1v60 (setup and hold)
+     - ff_n40C_1v95 (hold)
+   * - ``func``
+     - ``polaris_das_func_ss_100C_1v60.sdc``
+     - ``polaris_das_func_ff_n40C_1v95.sdc``
+   * - ``shift``
+     - ``polaris_das_shift_ss_100C_1v60.sdc``
+     - ``polaris_das_shift_ff_n40C_1v95.sdc``
+
+Read each file with the SPEF of its own corner. The clocks, uncertainty,
+derates, case analysis, driving cells, load and exceptions are those of the
+mode's SDC in the repository, and every port delay is a plain number counted
+from the clock's port edge with the clocks propagated. The files source
+nothing and call no procedure beyond the standard SDC queries, so any
+OpenSTA-compatible timer reads them.
+
+The port budgets count from the mean clock arrival at the block's
+registers: the rising-edge flops, without the macros and clock gates, each
+taken midway between its early and late arrival. That arrival is about
+2.4 ns at ss and 1.0 ns at ff, so one number can't serve setup at ss and hold
+at ff, and each corner has a file of its own. For a budget ``B`` outside the
+block, a mean arrival ``A``, and the late and early arrival ``A_late`` and
+``A_early`` at the register nearest the mean, the delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Input
+     - Output
+   * - ``-max``
+     - ``B + A_late``
+     - ``B - A``
+   * - ``-min``
+     - ``A_early``
+     - ``-A``
+
+The sign-off times its port delays against that register, at its late
+arrival for ``-max`` and its early arrival for ``-min``. On inputs that is
+tighter than the mean, so the inputs keep it and their slacks equal the
+sign-off's. On outputs it is looser than the mean by half the register's
+OCV spread, so the outputs count from the mean, and their slacks are lower
+than the sign-off's by ``A_late - A`` in setup and ``A - A_early`` in hold.
+
+The arrivals were measured on the hand-off netlist and SPEF by ``make
+handoff`` on the layouts of run 6c, with the mode SDC read as the sign-off
+reads it. They include the buf_4 that the SDC puts on every input, ``clk``
+and ``pclk`` included, and so lie about 0.08 ns above the undriven figures
+under *Clocks and resets*. Both modes gave the same figures, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``clk`` mean
+     - ``clk`` early, late
+     - ``pclk`` mean
+     - ``pclk`` early, late
+   * - base, ss_100C_1v60
+     - 2.437
+     - 2.315, 2.558
+     - 2.083
+     - 1.979, 2.187
+   * - base, ff_n40C_1v95
+     - 1.014
+     - 0.964, 1.065
+     - 0.827
+     - 0.786, 0.868
+   * - ECO, ss_100C_1v60
+     - 2.437
+     - 2.315, 2.558
+     - 2.083
+     - 1.979, 2.187
+   * - ECO, ff_n40C_1v95
+     - 1.015
+     - 0.964, 1.065
+     - 0.827
+     - 0.786, 0.868
+
+A comment above each group of delays names the netlist, the SPEF, the
+corner and the arrival it counts from. ``make handoff`` times each resolved
+SDC again on the same netlist and SPEF and compares every port slack with
+the mode SDC's. In run 6c they agreed within 0.5 ps, once each output's
+offset from the mean was taken off (0.122 ns for ``clk`` and 0.104 ns for
+``pclk`` at ss, 0.051 ns and 0.041 ns at ff). ``make check-handoff-sdc``
+then reads every file in a timer with no sign-off procedure loaded,
+measures the mean arrival itself and holds each port group to its budget on
+``-max`` and ``-min``, within 3 ps. The functional budgets are those of the
+table in *ECO revision* of :doc:`plan`, and the shift mode holds every port
+but the clocks to the tester's 10 ns. The check fails on a ``source``
+command, on any line that it can't read, and on any port of a group without
+a delay.
 
 Estimates
 ---------

@@ -138,9 +138,9 @@ dict for {key times} $derated {
 close $out
 puts "views: wrote $table, [dict size $derated] delays with and without the derates"
 
-# Write the abstract and the constraints once
+# Write the abstract once
+# The constraints are handed off resolved for each mode and corner, not from here.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/polaris_das.lef
-  file copy -force $::env(SDC) $views/polaris_das.sdc
-  puts "views: wrote $views/polaris_das.lef and $views/polaris_das.sdc"
+  puts "views: wrote $views/polaris_das.lef"
 }
