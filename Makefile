@@ -244,6 +244,26 @@ $(PIN_TABLE): $(BUILD)/6_final.odb flow/pin_table.tcl
 
 pins: $(PIN_TABLE)
 
+# Parasitics of a final layout from the sign-off's own extraction: name,
+# build folder, DEF, sign-off configuration
+# The views and the hand-off SPEF take their wires from it, so that the
+# block's arcs count the same RC as the sign-off (maximum at ss, minimum at ff).
+define parasitics
+$(KEYS)/$(1).key: $(3) FORCE
+	$$(call update_key,$(3) $(4) $(LIMITS) tools/tools.mk)
+
+$(2)/parasitics/ss_100C_1v60.spef: $(KEYS)/$(1).key
+	@echo "parasitics: $(3)"
+	@mkdir -p $(2)/logs $(2)/parasitics
+	@$(SIGNOFF) -D build=$(BUILD) --only parasitics --out $(2)/extraction $(4) > $(2)/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(2)/logs/parasitics.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(2)/logs/parasitics.log || { tail -20 $(2)/logs/parasitics.log; exit 1; }
+	@cp $(2)/extraction/parasitics/ss_100C_1v60.spef $(2)/extraction/parasitics/ff_n40C_1v95.spef $(2)/parasitics/
+	@grep '^PASS  parasitics' $(2)/logs/parasitics.log
+endef
+
+LIMITS := signoff/$(DESIGN).limits.toml
+
 # Block views, one corner a session
 VIEWS := $(BUILD)/views/$(DESIGN).lef
 VIEWS_FILES := constraints/views.sdc flow/views.tcl flow/derate_view.py flow/read_view.tcl tools/tools.mk
@@ -256,7 +276,7 @@ VIEWS_FILES := constraints/views.sdc flow/views.tcl flow/derate_view.py flow/rea
 define write_views
 	@mkdir -p $(3)
 	@for corner in slow fast; do \
-	  BUILD=$(1) SDC=$(2) CORNER=$$corner $(PNR) flow/views.tcl > $(3)/views_$$corner.log 2>&1 || { tail -30 $(3)/views_$$corner.log; exit 1; }; \
+	  BUILD=$(1) SDC=$(2) PARASITICS=$(1)/parasitics CORNER=$$corner $(PNR) flow/views.tcl > $(3)/views_$$corner.log 2>&1 || { tail -30 $(3)/views_$$corner.log; exit 1; }; \
 	  grep '^views:' $(3)/views_$$corner.log; \
 	done
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
@@ -268,8 +288,10 @@ define write_views
 	done
 endef
 
-$(KEYS)/views.key: $(BUILD)/6_final.odb FORCE
-	$(call update_key,$(BUILD)/6_final.odb $(SDC) $(VIEWS_FILES))
+$(eval $(call parasitics,parasitics,$(BUILD),$(BUILD)/6_final.def,$(CONFIG)))
+
+$(KEYS)/views.key: $(BUILD)/6_final.odb $(BUILD)/parasitics/ss_100C_1v60.spef FORCE
+	$(call update_key,$(BUILD)/6_final.odb $(BUILD)/parasitics/ss_100C_1v60.spef $(BUILD)/parasitics/ff_n40C_1v95.spef $(SDC) $(VIEWS_FILES))
 
 $(VIEWS): $(KEYS)/views.key
 	@echo "views: $(BUILD)/6_final.odb"
@@ -382,8 +404,10 @@ $(eval $(call eco_round,3_route,6_final,eco/3_route.tcl,$(ECO_BUILD)/2_repair.od
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb
 
-$(KEYS)/eco_views.key: $(ECO_BUILD)/6_final.odb FORCE
-	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_SDC) $(VIEWS_FILES))
+$(eval $(call parasitics,eco_parasitics,$(ECO_BUILD),$(ECO_BUILD)/6_final.def,$(ECO_CONFIG)))
+
+$(KEYS)/eco_views.key: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/parasitics/ss_100C_1v60.spef FORCE
+	$(call update_key,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/parasitics/ss_100C_1v60.spef $(ECO_BUILD)/parasitics/ff_n40C_1v95.spef $(ECO_SDC) $(VIEWS_FILES))
 
 $(ECO_VIEWS): $(KEYS)/eco_views.key
 	@echo "eco views: $(ECO_BUILD)/6_final.odb"

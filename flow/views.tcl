@@ -2,7 +2,6 @@
 
 set build $::env(BUILD)
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set views $build/views
@@ -51,11 +50,12 @@ if {[llength $driven] > 0} {
 }
 puts "views: no input driven"
 
-# Extract the wires
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Read the sign-off's extraction of this corner
+# The flow's own extraction uses nominal rules, which put the clk arrival at
+# ss 0.17 ns earlier than the sign-off's maximum RC, so the arcs and the
+# hand-off SPEF come from the sign-off's wires instead.
 set spef $views/polaris_das_$corner_name.spef
-write_spef $spef
+file copy -force $::env(PARASITICS)/$corner_name.spef $spef
 read_spef $spef
 
 # Report the insertion that the chip balances to
