@@ -258,6 +258,33 @@ RTL.
        no longer copy the mode SDC.
      - ``make check-handoff-sdc`` and its two failing cases (the ``source``
        line left in, one ADC input 1 ns looser)
+   * - C11
+     - The ECO rounds counted 141 cells added and the sign-off's frozen
+       check 135, and the hand-off gave only the four totals, so no one
+       could say which cells the ECO touched.
+     - medium
+     - The router's antenna repair in round 3 added 12 diodes, which the
+       sign-off leaves out like fill, and 6 antenna load buffers, which it
+       counts. ``make handoff`` writes ``touched_cells.txt`` with every
+       touched logic cell by name, master, place and class, and the diodes
+       apart.
+     - ``scripts/touched_cells.py`` in ``make handoff`` (fails unless each
+       class equals the sign-off's figure: 135 added, 0 removed, 0 resized,
+       129 moved in run 7a) and ``make touched-cells-case`` (the base
+       standing in for the ECO revision)
+   * - C12
+     - The run records called run 4 the current state of the flow and gave
+       its placement paths, and the floorplan sizing, the die area in the
+       specification and the views' figures had drifted from the released
+       layout.
+     - low
+     - The run records give the worst setup paths of the released layouts
+       from the sign-off's report of run 7a, and the sizing table, the die
+       area and the integration notes' figures were brought to run 7a.
+     - Run 7a's setup, hold, clock tree, IR drop, power, die area, SRAM
+       slew, port slack and touched-cell figures, from ``runs/signoff.csv``
+       and its logs, searched for in the README, ``runs/``, the
+       specification and the integration notes and compared
 
 Mutation survivors
 ------------------

@@ -123,52 +123,55 @@ path of either revision passes through an SRAM, and every factor came out at
 arc of the slow view, and each early one of the fast view, within 2% of the
 block's own derated path from the clock pin to the port. The paths are
 measured in a separate timer session on the final layout with the view's
-SPEF, which fails if an output has no clocked path. In the runs that brought
-in the derates (``make views`` and ``make check-views`` on the current build
-of the base revision, 4 threads) every arc was within 0.3% of its path, and
-``make check-eco-views`` found the same for the ECO revision:
+SPEF, which fails if an output has no clocked path. In run 7a (release 1.1)
+every arc of both revisions was within 0.3% of its path:
 
 .. list-table::
    :header-rows: 1
 
    * - Port, edge
-     - Slow view before
-     - Slow view now
+     - Slow view, release 1.0
+     - Slow view, run 7a
      - Derated path at ss
-     - Fast view now (early)
+     - Fast view, run 7a (early)
      - Derated path at ff
    * - ``phase_valid``, fall
      - 4.151 ns
-     - 4.359 ns
-     - 4.358 ns
-     - 1.529 ns
-     - 1.529 ns
+     - 4.650 ns
+     - 4.649 ns
+     - 1.534 ns
+     - 1.533 ns
    * - ``phase_data[0]``, fall
      - 4.599 ns
-     - 4.829 ns
-     - 4.829 ns
-     - 1.689 ns
-     - 1.689 ns
+     - 5.098 ns
+     - 5.098 ns
+     - 1.673 ns
+     - 1.673 ns
    * - ``thru_out_data[0]``, rise
      - 3.905 ns
-     - 4.100 ns
-     - 4.099 ns
-     - 1.454 ns
-     - 1.455 ns
+     - 4.423 ns
+     - 4.422 ns
+     - 1.480 ns
+     - 1.480 ns
    * - ``apb_prdata[0]``, rise
      - 3.955 ns
-     - 4.153 ns
-     - 4.152 ns
-     - 1.431 ns
-     - 1.431 ns
+     - 4.368 ns
+     - 4.366 ns
+     - 1.406 ns
+     - 1.406 ns
 
 The figures are those of the base revision, read at a clock slew of 0 and
-0.020 pF plus the pin's own capacitance. The earlier views were 4.7% short
-at ss, and their early arcs were 5.3% long at ff, which was optimistic for
-hold at your side.
+0.020 pF plus the pin's own capacitance. The views of release 1.0 were short
+at ss for two reasons. They carried no derate on their delay arcs (4.7%),
+and they were written on the flow's own extraction, whose nominal rules put
+the clk arrival at ss 0.167 ns below the sign-off's maximum RC (2.437
+against 2.604 ns with the SDC's drivers, on the layout of run 6c). Their
+early arcs were also 5.3% long at ff, which was optimistic for hold at your
+side.
 
-The platform has one set of extraction rules, so both SPEF files come from
-the same extraction and differ only in the corner that timed them.
+Both the views and the hand-off SPEF files now come from the sign-off's own
+extraction of the final layout (maximum RC at ss_100C_1v60, minimum at
+ff_n40C_1v95), so the views count the same wires that the sign-off timed.
 
 Hand-off SDC
 ------------
@@ -224,45 +227,36 @@ OCV spread, so the outputs count from the mean, and their slacks are lower
 than the sign-off's by ``A_late - A`` in setup and ``A - A_early`` in hold.
 
 The arrivals were measured on the hand-off netlist and SPEF by ``make
-handoff`` on the layouts of run 6c, with the mode SDC read as the sign-off
-reads it. They include the buf_4 that the SDC puts on every input, ``clk``
-and ``pclk`` included, and so lie about 0.08 ns above the undriven figures
-under *Clocks and resets*. Both modes gave the same figures, in ns:
+handoff`` in run 7a, with the mode SDC read as the sign-off reads it. They
+include the buf_4 that the SDC puts on every input, ``clk`` and ``pclk``
+included, and so lie about 0.08 ns above the undriven figures under *Clocks
+and resets*. They equal the sign-off's own figures. Both modes and both
+revisions gave the same figures, in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision, corner
+   * - Corner
      - ``clk`` mean
      - ``clk`` early, late
      - ``pclk`` mean
      - ``pclk`` early, late
-   * - base, ss_100C_1v60
-     - 2.437
-     - 2.315, 2.558
-     - 2.083
-     - 1.979, 2.187
-   * - base, ff_n40C_1v95
-     - 1.014
-     - 0.964, 1.065
-     - 0.827
-     - 0.786, 0.868
-   * - ECO, ss_100C_1v60
-     - 2.437
-     - 2.315, 2.558
-     - 2.083
-     - 1.979, 2.187
-   * - ECO, ff_n40C_1v95
-     - 1.015
-     - 0.964, 1.065
-     - 0.827
-     - 0.786, 0.868
+   * - ss_100C_1v60
+     - 2.604
+     - 2.474, 2.734
+     - 2.178
+     - 2.069, 2.287
+   * - ff_n40C_1v95
+     - 1.029
+     - 0.977, 1.080
+     - 0.823
+     - 0.782, 0.864
 
 A comment above each group of delays names the netlist, the SPEF, the
 corner and the arrival it counts from. ``make handoff`` times each resolved
 SDC again on the same netlist and SPEF and compares every port slack with
-the mode SDC's. In run 6c they agreed within 0.5 ps, once each output's
-offset from the mean was taken off (0.122 ns for ``clk`` and 0.104 ns for
+the mode SDC's. In run 7a they agreed within 0.5 ps, once each output's
+offset from the mean was taken off (0.130 ns for ``clk`` and 0.109 ns for
 ``pclk`` at ss, 0.051 ns and 0.041 ns at ff). ``make check-handoff-sdc``
 then reads every file in a timer with no sign-off procedure loaded,
 measures the mean arrival itself and holds each port group to its budget on
@@ -319,10 +313,11 @@ Clocks and resets
 ``clk`` (75 MHz) and ``pclk`` (50 MHz) are unrelated. The port budgets count
 from the mean clock arrival at the block's registers, so balance the chip's
 clock to that arrival at the block's pins. At ss_100C_1v60 the block's
-registers see ``clk`` a mean 2.35 ns and ``pclk`` 2.01 ns after its pins,
-with the pins undriven (the views' session of run 6c, which ``make views``
+registers see ``clk`` a mean 2.52 ns and ``pclk`` 2.10 ns after its pins,
+with the pins undriven (the views' session of run 7a, which ``make views``
 prints), and you add your own driver on top. The sign-off, which drives
-the pins with a buf_4, measures 2.60 ns and 2.18 ns. Over every
+the pins with a buf_4, measures 2.60 ns and 2.18 ns, as do the hand-off
+SDCs. Over every
 ``clk`` sink, the 16 SRAM clock pins included, the insertion delay is at
 most 3.5 ns and the skew at most 0.6 ns at both corners (the figures of the
 final run are in ``runs/README.rst``). The two revisions share the tree.

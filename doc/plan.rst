@@ -391,7 +391,7 @@ taps and macros over the core) at about 1.7:1. With the 80-tap netlist
 (356,879 um2 of standard cells at scan size, 1,994,830 um2 of macros) that
 gives a core of 2,980.34 by 1,754.40 um, 45.96% used once the taps are
 placed, inside a die 11.04 um wider on each side and 10.88 um taller at top
-and bottom: 3,002.42 by 1,776.16 um, 5,332,780 um2. The floorplan keeps this
+and bottom: 3,002.42 by 1,776.16 um, 5,332,778 um2. The floorplan keeps this
 outline fixed and only reports the sizing.
 
 The pin orders are the team's own hand-off view and stand in

@@ -26,15 +26,15 @@ eight SRAMs at 1,994,830 um2:
    :header-rows: 1
 
    * - Quantity
-     - TAPS = 80 netlist
+     - TAPS = 80 netlist (floorplan log of run 7a)
    * - standard cells at scan size
-     - 357,896 um2 (8,300 flops)
+     - 356,879 um2 (8,300 flops)
    * - core area, (cells + macros x 0.984) / (0.46 - 0.016)
-     - 5,227,046 um2
-   * - core after snapping to sites and rows
-     - 2980.80 x 1754.40 um (1.70:1)
+     - 5,224,755 um2
+   * - core after snapping to sites and rows, fixed at RTL freeze
+     - 2980.34 x 1754.40 um (1.70:1)
    * - utilization with the taps placed
-     - 45.97%
+     - 45.96%
 
 The die adds 11.04 um (24 sites) on each side and 10.88 um (4 rows) at the
 top and bottom, so that wires can reach the few SRAM pins that lie on an
@@ -345,6 +345,15 @@ Runs
      - 0
      - 0
      - 2,444,569
+   * - 7a
+     - ``make signoff`` from an empty build, commit 6342648 (release 1.1)
+     - routed, whole sign-off, own checks and hand-off PASS, both revisions
+     - +0.891
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,444,569
    * - E3
      - ECO revision of run 6c
      - routed, whole sign-off PASS
@@ -372,17 +381,19 @@ routes for run 5c, and on the router's extraction for the routed runs. Hold
 is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
 the routing stage's own global route, with its layer adjustments, and DRC is
 the count of the router's markers. Area is the design area after the tree
-stage. Runs 6a to 6d and E3 give the setup and hold of the whole sign-off at
+stage. Runs 6a to 7a and E3 give the setup and hold of the whole sign-off at
 ss_100C_1v60 and ff_n40C_1v95 and the design area after the tree stage (for
-E3, the base's plus the ECO's cells). Run 6c is the current state of both
-revisions and their hand-off: its routed database is the base revision's
-hand-off and the ECO's start, and ``make`` at commit 3eb2b4a, or at any later
-commit that leaves the base's stage inputs alone, rebuilds it exactly.
+E3, the base's plus the ECO's cells). Run 7a rebuilt both revisions of run
+6c exactly, now with the derated views, the stand-alone hand-off SDCs and
+the touched-cell list, and it is the current state of both revisions and
+their hand-off. Its sign-off figures equal run 6c's to the last digit that
+``runs/signoff.csv`` records, and ``--record`` left that file unchanged.
 
 The worst setup paths of the released layouts at ss_100C_1v60 lie in the
 compressor's multipliers and accumulators. These are the five worst clk
-paths of the sign-off's report of run 6c (``timing/func/ss_100C_1v60/setup.rpt``
-in the sign-off's folder).
+paths of the sign-off's report of run 7a (``timing/func/ss_100C_1v60/setup.rpt``
+in the sign-off's folder). The ECO revision's five in the same run are
+the same paths within 1 ps, from +0.892 ns.
 
 .. list-table::
    :header-rows: 1

@@ -97,3 +97,28 @@ What changed against run 5k
 The one mutant left (``lp_valid`` without its reset) is equivalent at the
 ports, as *Mutation survivors* in the plan review shows. Power and every
 figure at the SRAM pins rest on the SRAMs' typical view and are estimates.
+
+Release 1.1 (run 7a)
+--------------------
+
+Run 7a is ``make signoff`` from an empty build folder at commit 6342648,
+which adds the derated views on the sign-off's extraction, the stand-alone
+hand-off SDCs and the touched-cell list to the flow of run 6c. The layouts
+came out as in run 6c, and so did every sign-off figure (setup +0.891 ns,
+hold +0.097 ns, IR drop 1.43%, power 129.8 mW). ``--record`` left
+``runs/signoff.csv`` unchanged. The release runs that followed, each with
+``signoff run -j 4 --release``, ended:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 757 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS polaris_das: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS polaris_das_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Of the new own checks in that run, ``check-views`` passed on 434 late arcs
+at ss and 434 early arcs at ff within 2% of the derated paths (worst
++0.20% and -0.21%), ``check-handoff-sdc`` passed on all eight SDCs, and
+``touched_cells.py`` matched the sign-off's 135 added and 129 moved cells.
+Each of their failing cases failed as it should.

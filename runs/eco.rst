@@ -51,7 +51,7 @@ and master, new place or orientation), and lists it by name, master and
 place. Fill, taps, decaps and the antenna diodes are listed apart and not
 counted. It fails unless every class equals the sign-off's figure, and
 ``make touched-cells-case`` shows it failing with the base standing in for
-the ECO revision. On the build of run 6c:
+the ECO revision. On the build of run 7a (release 1.1):
 
 .. list-table::
    :header-rows: 1
