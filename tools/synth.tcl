@@ -53,11 +53,35 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # Read the constraints, which source the sign-off helper from its own folder
 read_sdc -read_dir /opt/signoff $env(SDC)
 
+# Choose the synthesis profile
+# The released build uses the defaults. The speed profile searches longer on
+# the sized cells and maps with an extra 5% late derate, which synthesis alone
+# sees, to leave room for what placement and repair lose. The fastest profile
+# does not stop at the clock, for about a third more cell area.
+set profile [expr {[info exists env(SYNTH_PROFILE)] ? $env(SYNTH_PROFILE) : ""}]
+set options {}
+switch -- $profile {
+  "" {}
+  speed {
+    set_timing_derate -late 1.10 -cell_delay
+    set options {-effort high}
+  }
+  fastest {
+    set options {-goal speed}
+  }
+  default {
+    error "synth: unknown profile '$profile'"
+  }
+}
+if {$profile ne ""} {
+  puts "synth: profile $profile, options $options"
+}
+
 # Synthesize, with the stages for the equivalence check
 if {$taps eq ""} {
-  synthesize -stages $out_dir/stages
+  synthesize {*}$options -stages $out_dir/stages
 } else {
-  synthesize
+  synthesize {*}$options
 }
 
 # Write the reports

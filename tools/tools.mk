@@ -4,8 +4,12 @@ THREADS ?= 4
 TOOLS = gatesyn laypnr poppy eqcheck signoff openroad klayout
 
 # Synthesis: output folder, optional TAPS
+# SYNTH_PROFILE picks a speed grade's settings in the script, and stays empty
+# for the released build.
 SYNTH = gatesyn tools/synth.tcl $(1) $(2)
 SYNTH_FILES = tools/synth.tcl
+SYNTH_PROFILE ?=
+export SYNTH_PROFILE
 
 # Lint: top, trusted models, sources
 LINT = gatesyn lint --rules chip --top $(1) $(addprefix --ours ,$(2)) $(3)
