@@ -24,7 +24,7 @@ SHELL := bash
         check-views check-views-case check-eco-views sram-slew sram-slew-case \
         check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
         eco-port-slack check-clock-tree check-clock-tree-case check-handoff-sdc check-handoff-sdc-case \
-        signoff ci clean FORCE
+        signoff ci clean grade90 grade90-checks FORCE
 
 all: place
 
@@ -78,7 +78,7 @@ sim:
 synth: $(NETLIST)
 
 $(KEYS)/synth.key: FORCE
-	$(call update_key,design.json $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk)
+	$(call update_key,design.json $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk $(SETTINGS))
 
 $(NETLIST): $(KEYS)/synth.key
 	@echo "synth: $(TOP)"
@@ -101,7 +101,7 @@ taps:
 # Layout stages: name, script, inputs besides the previous stage
 define stage
 $(KEYS)/$(1).key: $(3) FORCE
-	$$(call update_key,$(3) $(SDC) flow/setup.tcl $(2) tools/tools.mk)
+	$$(call update_key,$(3) $(SDC) flow/setup.tcl $(2) tools/tools.mk $(SETTINGS))
 
 $(BUILD)/$(1).odb: $(KEYS)/$(1).key
 	@echo "$(1): $(2)"
@@ -127,6 +127,27 @@ place: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
 route: $(BUILD)/4_route.odb
 finish: $(BUILD)/6_final.odb
+
+# 90 MHz speed grade
+# The grade runs the same stage rules with its own settings in a build folder
+# of its own, up to the stage that GRADE90_TARGET names.
+include grade90/grade.mk grade90/checks.mk
+GRADE90_TARGET ?= cts
+
+grade90:
+	$(MAKE) --no-print-directory $(GRADE90_SETTINGS) $(GRADE90_CHECK_SETTINGS) $(GRADE90_TARGET)
+
+# The grade's own checks on its final layout, as make signoff runs them on the
+# base, after its sign-off has written the parasitics to GRADE90_SIGNOFF.
+# Every check runs, and the failures are listed at the end.
+grade90-checks:
+	@failed=""; \
+	for step in $(BASE_CHECKS); do \
+	  echo "grade90-checks: $$step"; \
+	  $(MAKE) --no-print-directory $(GRADE90_SETTINGS) $(GRADE90_CHECK_SETTINGS) CHECK_STAGE=6_final $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade90-checks: failed:$$failed"; exit 1; fi; \
+	echo "grade90-checks: every check passed"
 
 # Sign-off writes to build/signoff unless SIGNOFF_DIR names another folder
 SIGNOFF_OUT := $(if $(SIGNOFF_DIR),--out $(SIGNOFF_DIR))
@@ -304,8 +325,9 @@ views: $(VIEWS)
 # session measured, which the integration notes give the chip.
 views_insertion = $$(sed -n 's/^views: mean \(p\?clk\) arrival at the registers \([0-9.]*\) ns$$/--insertion \1=\2/p' $(1)/views_slow.log)
 view_tables = --paths slow=$(1)/view_paths_slow.csv --paths fast=$(1)/view_paths_fast.csv
+VIEWS_PERIOD ?=
 VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order flow/pin_order.txt $(call views_insertion,$(LOGS)) \
-  $(call view_tables,$(CHECKS))
+  $(call view_tables,$(CHECKS)) $(addprefix --period ,$(VIEWS_PERIOD))
 VIEWS_CASES := tests/cases/views_pin_moved.rule tests/cases/views_arc_missing.rule tests/cases/views_underated.rule
 
 # Derated output paths of the final layout on each view's parasitics: build
@@ -479,10 +501,12 @@ check-eco-frozen-case: $(BUILD)/6_final.def
 	@grep -q '^eco-frozen: 2 of [0-9]* checks failed' $(ECO_CHECK_DIR)/check_eco_frozen_case.log
 	@echo "check-eco-frozen-case: failed as it should"
 
-# Whole sign-off of both revisions, with the own checks of each and the hand-off
+# Whole sign-off of both revisions and the 90 MHz grade, with the own checks of
+# each and the hand-off
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
+SIGNOFF_GRADE90 := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_90mhz
 BASE_CHECKS := check-floorplan check-clock-tree-final scan-shift reset-x check-views check-views-case sram-slew
 ECO_CHECKS := check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case check-eco-clock-tree scan-shift-eco reset-x-eco check-eco-views eco-port-slack
 
@@ -500,10 +524,14 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: hand-off of both revisions"; \
+	echo "signoff: 90 MHz grade"; \
+	$(MAKE) --no-print-directory grade90 GRADE90_TARGET="gds views pins" || failed="$$failed grade90-layout"; \
+	$(SIGNOFF) --record --out $(SIGNOFF_GRADE90) $(GRADE90_CONFIG) || failed="$$failed grade90-signoff"; \
+	$(MAKE) --no-print-directory grade90-checks GRADE90_SIGNOFF=$(SIGNOFF_GRADE90) || failed="$$failed grade90-checks"; \
+	echo "signoff: hand-off of both revisions and the grade"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions, their hand-off and every own check passed"
+	echo "signoff: both revisions, the 90 MHz grade, their hand-off and every own check passed"
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
@@ -546,10 +574,11 @@ $(2)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc: $(KEYS)/handoff_sdc_$(1).key
 	  --netlist $(2)/6_final.v --views $(2)/views --out $(2)/handoff_sdc
 endef
 
-$(eval $(call handoff_sdc,base,$(BUILD),$(SDC),base))
+REVISION ?= base
+$(eval $(call handoff_sdc,base,$(BUILD),$(SDC),$(REVISION)))
 $(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO))
 
-# Hand-off views of both revisions
+# Hand-off views of both revisions and the 90 MHz grade
 # Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
 # SPEF at both corners, the resolved SDC of each mode and corner, the pin order
 # and the pin table. The ECO's touched-cell list is reconciled with the
@@ -557,10 +586,14 @@ $(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO))
 HANDOFF := build/handoff
 
 handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco $(HANDOFF_SDCS)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
-	@for revision in base eco; do \
-	  if [ $$revision = base ]; then from=$(BUILD); order=flow/pin_order.txt; \
-	  else from=$(ECO_BUILD); order=eco/pin_order.txt; fi; \
+	@$(MAKE) --no-print-directory grade90 GRADE90_TARGET="gds views pins $(GRADE90_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/grade90
+	@for revision in base eco grade90; do \
+	  case $$revision in \
+	    base) from=$(BUILD); order=flow/pin_order.txt ;; \
+	    eco) from=$(ECO_BUILD); order=eco/pin_order.txt ;; \
+	    grade90) from=$(GRADE90_BUILD); order=flow/pin_order.txt ;; \
+	  esac; \
 	  to=$(HANDOFF)/$$revision; \
 	  cp $$from/6_final.gds $$to/$(DESIGN).gds; \
 	  cp $$from/6_final.v $$to/$(DESIGN).v; \

@@ -285,6 +285,50 @@ RTL.
        slew, port slack and touched-cell figures, from ``runs/signoff.csv``
        and its logs, searched for in the README, ``runs/``, the
        specification and the integration notes and compared
+   * - C13
+     - The released netlist, synthesized for 13.333 ns with ripple carries,
+       misses 11.111 ns by 1.331 ns at 639 endpoints (run G0): the
+       compressor's multipliers and accumulators, the CORDIC iterations and
+       the differential phase's sums.
+     - high
+     - The 90 MHz grade synthesizes for its own period with the speed
+       profile (longer search on sized cells, a 10% late derate that only
+       synthesis sees). The RTL, its latency and the outline stay as
+       released, and the released netlist is unchanged at the default
+       profile.
+     - Runs G1 and G3 in ``runs/grade90.rst`` (0 failing endpoints at the
+       tree stage and at sign-off), and the released synthesis rerun with
+       the change, byte for byte the released netlist
+   * - C14
+     - Below a ``clk`` period of about 13 ns the tree builder fills each
+       leaf cluster to the 60 um span and pads the slower leaves higher up,
+       which took the grade's ``clk`` insertion to 3.559 ns against the
+       3.5 ns limit (run G1).
+     - medium
+     - The grade's tree stage limits a leaf cluster to 40 um
+       (``CTS_CLUSTER_DIAMETER``); the release keeps 60 um.
+     - ``check-clock-tree-final`` on the grade (run G3: 2.994 ns and
+       0.371 ns at ss), and the released tree stage rebuilt byte for byte
+   * - C15
+     - The tree stage's setup repair put a small buffer of its own in front
+       of an SRAM address pin after the SRAM inputs had been buffered, and
+       the pin reached 0.283 ns on the routed grade (run G1) against the
+       0.2 ns bound.
+     - medium
+     - The grade checks the SRAM inputs again after that repair
+       (``CTS_SRAM_RECHECK``).
+     - ``sram-slew`` on the grade (run G3: 0.104 ns on the address pins)
+   * - C16
+     - On the grade's placement one scan stripe lay wholly across the
+       compressor, whose flops have no reset, so its chain had no flop with
+       a reset to end on and the placement stage stopped.
+     - medium
+     - The scan stitch lends such a chain the nearest flop with a reset
+       from a chain that keeps at least one of its own. It does nothing on
+       the release, where every stripe has one.
+     - ``check-floorplan`` on the grade (every chain ends on a flop with a
+       reset), the four-state reset check, and the released placement
+       rebuilt byte for byte
 
 Mutation survivors
 ------------------

@@ -563,3 +563,56 @@ routes the cut nets, repairs antennas, fills and checks the routing. At most
 1,000 cells may be added, removed, resized or moved in all, as the
 sign-off's frozen check counts them. ``constraints/func.sdc`` stays the
 base's, and ``eco/func.sdc`` carries the new budgets.
+
+90 MHz grade
+------------
+
+The interrogator family also samples at 90 MHz, so that eight samples make
+a range bin of 9.1 m. The 90 MHz grade is a derivative of the released
+block with the same function, RTL, ports, macros, outline and floorplan,
+built to ``clk`` at 11.111 ns in ``func``. Every other limit stands: the
+0.4 ns setup and 0.05 ns hold uncertainty, 5% OCV, ``pclk`` at 20 ns,
+``shift`` at 40 ns, the throughput of 32 cycles a channel, the 3% drop,
+met4 as the top layer and the outline. The port budgets stay in ns as at
+75 MHz, because the neighbours' own delays do not shrink with the period.
+The grade is built to the base revision's budgets and exit pins, and the
+ECO revision is not redone for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 75 MHz
+     - 90 MHz grade
+   * - ``clk`` period
+     - 13.333 ns
+     - 11.111 ns
+   * - register to register at ss, after 0.4 ns uncertainty
+     - 12.933 ns
+     - 10.711 ns
+   * - inside the block for ADC in and phase out (5.3 ns outside)
+     - 7.633 ns
+     - 5.411 ns
+   * - inside the block for ``phase_ready`` and through-bus in (6.0 ns outside)
+     - 6.933 ns
+     - 4.711 ns
+   * - SRAM read capture, half a period
+     - 6.667 ns
+     - 5.556 ns
+   * - ``pclk`` to ``clk`` crossing bound
+     - 13.333 ns
+     - 11.111 ns
+
+The budgets inside the block count from the mean clock arrival at the
+registers, as the port budgets do, and every path also carries the 5% late
+and early derates. A period 2.222 ns shorter leaves register paths 2.222 ns
+and port paths and the SRAM read captures 1.111 ns less. The datapath of
+the released netlist was synthesized for 13.333 ns with ripple carries in
+the compressor's multipliers and accumulators, the CORDIC iterations and
+the differential phase's partial-product sums, and its sign-off slack of
++0.891 ns at 75 MHz becomes -1.33 ns at 11.111 ns. The grade's synthesis
+maps for the shorter period with a 10% late derate that synthesis alone
+sees, so that repair and wires leave margin, and builds those sums with
+faster carries. No stage is bound by logic depth at 11.111 ns, so the RTL
+and the latency are the release's. The figures of each run are in
+``runs/grade90.rst``.

@@ -102,8 +102,15 @@ foreach region [$block getRegions] {
 # coefficient words behind their clock gates were one cluster of 32 flops
 # each, 140 um across, and reached 0.18 ns of clock slew at tt against the
 # limit of 0.15 ns, so a cluster spans at most 60 um.
+#
+# Below a clk period of about 13 ns the builder fills each leaf cluster up
+# to that span (9 to 10 sinks over 50 um, against 5 to 6 over 34 um at
+# 13.333 ns). The slower leaves then take padding stages up the tree, which
+# reached 3.28 ns at 11.111 ns. A faster grade sets CTS_CLUSTER_DIAMETER to
+# bring its clusters back to the release's size.
+set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 60}]
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -sink_clustering_max_diameter 60 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -sink_clustering_max_diameter $cluster_diameter -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 report_cts -out_file $reports/3_cts_tree.rpt
 detailed_placement
@@ -140,36 +147,50 @@ repair_design_with_scan_free -slew_margin 10 -cap_margin 10
 # repairs must keep. The SRAM views carry no such limit for repair to meet.
 set sram_max_slew 0.2
 set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-estimate_parasitics -placement
-set slow_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
-  if {![string match clk* [get_name $pin]] && [get_property $pin slew_max] > 0.9 * $sram_max_slew} {
-    lappend slow_pins [sta::sta_to_db_pin $pin]
-  }
-}
 set sram_buffers {}
-foreach iterm $slow_pins {
-  set index [llength $sram_buffers]
-  set buffer [odb::dbInst_create $block $sram_buffer sram_pin_buffer_$index]
-  set pin_net [odb::dbNet_create $block sram_pin_net_$index]
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $pin_net
-  [$buffer findITerm X] connect $pin_net
-  set pin [$iterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers [$buffer getName]
+proc buffer_sram_inputs {} {
+  global block core sram_buffer sram_buffers sram_max_slew
+  estimate_parasitics -placement
+  set slow_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"] {
+    if {![string match clk* [get_name $pin]] && [get_property $pin slew_max] > 0.9 * $sram_max_slew} {
+      lappend slow_pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  foreach iterm $slow_pins {
+    set index [llength $sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_pin_buffer_$index]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$index]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm X] connect $pin_net
+    set pin [$iterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 5000)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 5000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [$buffer getName]
+  }
+  global_connect
+  if {[llength $sram_buffers] > 0} {
+    set_dont_touch [get_cells sram_pin_buffer_*]
+  }
+  return [llength $slow_pins]
 }
-global_connect
-if {[llength $sram_buffers] > 0} {
-  set_dont_touch [get_cells sram_pin_buffer_*]
-}
-puts "cts: buffered [llength $sram_buffers] SRAM inputs at their pins"
+puts "cts: buffered [buffer_sram_inputs] SRAM inputs at their pins"
 
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+
+# Buffer the SRAM inputs that setup repair slowed
+# The setup repair can shield an SRAM input behind a small buffer of its
+# own to unload a late net. At 11.111 ns it put a clkbuf_1 on the laser
+# delay memory's addr0[2] and took it from under 0.18 ns to 0.30 ns. With
+# CTS_SRAM_RECHECK set, the pins are checked again after the repair.
+if {[info exists ::env(CTS_SRAM_RECHECK)] && $::env(CTS_SRAM_RECHECK)} {
+  puts "cts: buffered [buffer_sram_inputs] more SRAM inputs after the setup repair"
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

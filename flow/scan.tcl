@@ -172,6 +172,17 @@ proc serpentine {flops} {
   return $order
 }
 
+# List the flops that a chain can end on
+proc chain_ends {members pairs} {
+  set ends {}
+  foreach inst $members {
+    if {[has_reset $inst] && ![dict exists $pairs $inst]} {
+      lappend ends $inst
+    }
+  }
+  return $ends
+}
+
 # Pair each synchronizer's first stage with its second
 # A chain must never end on a first stage, so each one is stitched just
 # ahead of the stage that it feeds.
@@ -299,6 +310,45 @@ proc scan_stitch {} {
     }
   }
   lappend chains $members
+
+  # Lend a flop with a reset to a stripe that has none
+  # A stripe that lies wholly across the compressor, whose flops have no
+  # reset, has nothing to end on. It takes the nearest such flop of another
+  # stripe that keeps at least one of its own.
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set members [lindex $chains $index]
+    if {[llength [chain_ends $members $pairs]] > 0} {
+      continue
+    }
+    set xs [lmap inst $members {[$inst getBBox] xMin}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set best ""
+    set best_distance 0
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      set ends [chain_ends [lindex $chains $other] $pairs]
+      if {$other == $index || [llength $ends] < 2} {
+        continue
+      }
+      foreach inst $ends {
+        set x [[$inst getBBox] xMin]
+        set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+          set best_chain $other
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no flop with a reset to lend to chain $index"
+    }
+    set from [lindex $chains $best_chain]
+    set from [lreplace $from [lsearch -exact $from $best] [lsearch -exact $from $best]]
+    set chains [lreplace $chains $best_chain $best_chain $from]
+    set chains [lreplace $chains $index $index [concat $members [list $best]]]
+    puts "scan: chain $index takes [$best getName] from chain $best_chain, [format %.1f [expr {$best_distance / double([$block getDefUnits])}]] um outside its stripe"
+  }
   lappend chains $flops(pclk)
 
   # Wire each chain from scan_in to scan_out

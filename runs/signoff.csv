@@ -13,6 +13,20 @@ polaris_das,setup_slack_ns,0.890765
 polaris_das,synth_cells,23965
 polaris_das,timed_endpoints,37556
 polaris_das,wire_length_um,2.07431e+06
+polaris_das_90mhz,bench_cycles_per_channel,32
+polaris_das_90mhz,cell_area_um2,407592
+polaris_das_90mhz,core_area_um2,5.22871e+06
+polaris_das_90mhz,die_area_um2,5.33278e+06
+polaris_das_90mhz,excepted_endpoints,2996
+polaris_das_90mhz,exceptions,16
+polaris_das_90mhz,hold_slack_ns,0.073825
+polaris_das_90mhz,max_delays_ns,87.111
+polaris_das_90mhz,period_ns,11.111
+polaris_das_90mhz,power_mw,147.31
+polaris_das_90mhz,setup_slack_ns,0.576512
+polaris_das_90mhz,synth_cells,26660
+polaris_das_90mhz,timed_endpoints,37556
+polaris_das_90mhz,wire_length_um,2.12543e+06
 polaris_das_eco,bench_cycles_per_channel,32
 polaris_das_eco,cell_area_um2,405544
 polaris_das_eco,core_area_um2,5.22871e+06

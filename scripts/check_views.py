@@ -596,6 +596,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--insertion", action="append", default=[], metavar="CLOCK=NS",
                         help="mean arrival of the clock at the registers at ss, as given to the chip")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help=f"clock period in place of the table's ({', '.join(f'{name} {value}' for name, value in CLOCKS.items())})")
     parser.add_argument("--budget", action="append", default=[], metavar="GROUP=NS",
                         help=f"port budget in place of the table's ({', '.join(BUDGETS)})")
     parser.add_argument("--clock-slew", type=float, default=0.0,
@@ -621,6 +623,12 @@ def main():
             stop(f"--budget {entry}: name one of {', '.join(BUDGETS)} and give ns")
         clock, direction, patterns, _ = budgets[name]
         budgets[name] = (clock, direction, patterns, float(value))
+    periods = dict(CLOCKS)
+    for entry in args.period:
+        name, _, value = entry.partition("=")
+        if name not in CLOCKS or not re.fullmatch(r"\d+(\.\d+)?", value):
+            stop(f"--period {entry}: name clk or pclk and give ns")
+        periods[name] = float(value)
     insertion = {}
     for entry in args.insertion:
         name, _, value = entry.partition("=")
@@ -640,7 +648,7 @@ def main():
     if missing:
         stop(f"no --paths for {', '.join(missing)}; measure the derated output paths first")
     for clock, value in sorted(insertion.items()):
-        print(f"views: insertion of {clock} at ss {value:.3f} ns (period {CLOCKS[clock]} ns, uncertainty {UNCERTAINTY} ns)",
+        print(f"views: insertion of {clock} at ss {value:.3f} ns (period {periods[clock]} ns, uncertainty {UNCERTAINTY} ns)",
               flush=True)
     print(f"views: arcs read at clock slew {args.clock_slew} ns, input slew {args.data_slew} ns, "
           f"output load {args.load} pF and the pin's own", flush=True)
@@ -948,7 +956,7 @@ def main():
     problems = []
     rows = []
     for group, (clock, direction, _, budget) in budgets.items():
-        limit = CLOCKS[clock] - UNCERTAINTY + (insertion[clock] if direction == "output" else -insertion[clock])
+        limit = periods[clock] - UNCERTAINTY + (insertion[clock] if direction == "output" else -insertion[clock])
         worst = None
         for bit in timed[group]:
             if bit not in slow.pins:
