@@ -49,6 +49,51 @@ clock buffer, the other pins and the scan chains. The ECO revision adds
 buffers on the wires from through-bus stage 2 to the new exit pins and moves
 the exit port buffers under those pins.
 
+90 MHz grade
+------------
+
+The 90 MHz grade is the same block built for a ``clk`` period of 11.111 ns.
+Its RTL, ports, pin order, outline, floorplan and macros are the base
+revision's, and so are its port budgets in ns and its centred through-bus
+exit pins. The ECO revision was not redone at 90 MHz, so the grade fits the
+current top level only. Its hand-off folder is ``build/handoff/grade90``,
+with the same files as the base's, and its views and SDCs are written for
+11.111 ns.
+
+Its netlist differs from the base revision's, because synthesis maps the
+datapath for the shorter period (faster carries, more and larger cells),
+and so do its placement, clock tree and routing. Take these figures from
+the grade's own views and not from the base's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - 90 MHz grade
+   * - ``clk`` period
+     - 13.333 ns
+     - 11.111 ns
+   * - mean ``clk`` arrival at the registers at ss, undriven pin (views)
+     - 2.52 ns
+     - 2.64 ns
+   * - mean ``clk`` arrival at ss with the SDC's buf_4 (sign-off, hand-off SDC)
+     - 2.60 ns
+     - 2.72 ns
+   * - ``clk`` insertion delay and skew at ss over every sink
+     - 2.899 ns, 0.359 ns
+     - 2.994 ns, 0.371 ns
+   * - power on the workload (estimate)
+     - 129.8 mW
+     - 147.3 mW
+   * - synthesized cells
+     - 23,965
+     - 26,660
+
+The figures of the grade come from run 8a (commit aaa2d07). The pin table of the grade
+(``pin_table.csv``) gives each pin's place, which follows the same pin
+order as the base revision.
+
 Views
 -----
 

@@ -354,6 +354,16 @@ Runs
      - 0
      - 0
      - 2,444,569
+   * - 8a
+     - ``make signoff`` from an empty build, commit aaa2d07 (release 1.2)
+     - routed, whole sign-off, own checks and hand-off PASS, both revisions
+       and the 90 MHz grade (``grade90.rst``)
+     - +0.891
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 2,444,569
    * - E3
      - ECO revision of run 6c
      - routed, whole sign-off PASS
@@ -381,13 +391,15 @@ routes for run 5c, and on the router's extraction for the routed runs. Hold
 is the worst of ff_n40C_1v95 in the functional mode. Overflow is that of
 the routing stage's own global route, with its layer adjustments, and DRC is
 the count of the router's markers. Area is the design area after the tree
-stage. Runs 6a to 7a and E3 give the setup and hold of the whole sign-off at
+stage. Runs 6a to 8a and E3 give the setup and hold of the whole sign-off at
 ss_100C_1v60 and ff_n40C_1v95 and the design area after the tree stage (for
 E3, the base's plus the ECO's cells). Run 7a rebuilt both revisions of run
 6c exactly, now with the derated views, the stand-alone hand-off SDCs and
-the touched-cell list, and it is the current state of both revisions and
-their hand-off. Its sign-off figures equal run 6c's to the last digit that
-``runs/signoff.csv`` records, and ``--record`` left that file unchanged.
+the touched-cell list. Its sign-off figures equal run 6c's to the last
+digit that ``runs/signoff.csv`` records, and ``--record`` left that file
+unchanged. Run 8a, which adds the 90 MHz grade, rebuilt both revisions'
+layouts again DEF for DEF and is the current state of both revisions, the
+grade and their hand-off.
 
 The worst setup paths of the released layouts at ss_100C_1v60 lie in the
 compressor's multipliers and accumulators. These are the five worst clk
@@ -447,3 +459,5 @@ Records
   (runs 6a to 6c), against run 5k.
 * ``eco.rst``: the ECO's rounds, touched cells and port slack (runs E1 and
   E3).
+* ``grade90.rst``: the 90 MHz grade, from the released layout timed at
+  11.111 ns to its sign-off (runs G0 to G4), with its own table of runs.

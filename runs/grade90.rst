@@ -321,8 +321,9 @@ runs on the base (``check-floorplan``, ``check-clock-tree-final``,
 ``sram-slew``) on the grade's final layout, and lists the failures at the
 end. The settings that only the checks need stand in ``grade90/checks.mk``,
 because the layout stages hash ``grade90/grade.mk``: the clock tree check
-reads the parasitics of the sign-off run in ``build/signoff_grade90_whole``,
-and ``check-views`` takes the 11.111 ns period through ``--period``. Every
+reads the parasitics of the grade's sign-off run (``GRADE90_SIGNOFF``,
+``build/signoff/polaris_das_90mhz`` unless given; for G3 it was
+``build/signoff_grade90_whole``), and ``check-views`` takes the 11.111 ns period through ``--period``. Every
 check passed:
 
 .. list-table::
@@ -348,14 +349,15 @@ check passed:
 The ``-case`` targets of the floorplan, tree, scan, reset and SRAM slew
 checks were also run through ``make grade90`` and failed as they should.
 
-Sign-off of G3
---------------
+Sign-off of G3 and run 8a (G4)
+------------------------------
 
-The whole sign-off ran on G3 without ``--record`` in about 20 minutes::
+The first whole sign-off of G3 ran without ``--record`` in about 20
+minutes::
 
    signoff run -j 4 --out build/signoff_grade90_whole signoff/polaris_das_90mhz.toml
 
-Every check group passed but one, and the verdict is a failure:
+Every check group passed but one, and the verdict was a failure:
 
 .. code-block:: text
 
@@ -363,12 +365,89 @@ Every check group passed but one, and the verdict is a failure:
            error run: runs/signoff.csv has no row for polaris_das_90mhz: run once with --record, and commit it
    SIGNOFF FAIL polaris_das_90mhz (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The ``record`` check wants the grade's figures in ``runs/signoff.csv``,
-which only a run with ``--record`` writes. That run was not made, so the
-grade is not signed off until it is. The sign-off's figures for G3 were a
-setup slack of +0.577 ns at ss_100C_1v60, a hold slack of +0.074 ns at
-ff_n40C_1v95, 26,660 synthesized cells, 407,590 um2 of cell area and
-147.3 mW.
+The ``record`` check wants the grade's figures in ``runs/signoff.csv``, which
+only a run with ``--record`` writes. The same layout, rebuilt in the build
+folder in which the grade was brought into ``make signoff``, then passed
+with ``--record`` (``SIGNOFF PASS polaris_das_90mhz: 29 passed``) and wrote
+the grade's rows, and ``make grade90-checks`` passed on it.
+
+Run 8a (G4) is ``make signoff`` from an empty build folder at commit
+aaa2d07, which builds both revisions and then the grade. The grade's layout
+came out as G3's, DEF for DEF, and so did the released revisions' layouts
+as those of release 1.1. The sign-off passed in both modes at all three
+corners, ``--record`` left the rows unchanged, and every own check passed
+on the grade, with the hand-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS polaris_das_90mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   grade90-checks: every check passed
+
+``signoff run -j 4 --release`` on the same build then ended with
+``SIGNOFF PASS polaris_das_90mhz: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, the record check included.
+
+The picture of the grade's routed layout, ``grade90_route.png`` in this
+folder, was drawn by ``flow/image.tcl`` from run 8a's final DEF, as ``make
+route-image`` draws the base's. The macros and the through-bus corridor
+stand as in the release.
+
+The worst setup paths at ss_100C_1v60 lie in the compressor's accumulators
+and the adder tree after them:
+
+.. code-block:: text
+
+   +0.577  u_pulse_compressor.acc_re[8][0]       -> u_pulse_compressor.level[1].sum_re[2][18]
+   +0.618  u_pulse_compressor.acc_re[8][0]       -> u_pulse_compressor.level[1].sum_re[2][17]
+   +0.636  u_pulse_compressor.product_restart    -> u_pulse_compressor.acc_re[2][17]
+   +0.660  u_pulse_compressor.acc_re[8][0]       -> u_pulse_compressor.level[1].sum_re[2][19]
+   +0.678  u_pulse_compressor.product_restart    -> u_pulse_compressor.acc_re[2][16]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at ss (sign-off)
+     - TNS, failing endpoints
+     - Hold at ff
+     - Synthesized cells
+     - Final cells, cell area
+   * - G0 (released layout at 11.111 ns)
+     - -1.331 ns
+     - -405.6 ns, 639
+     - +0.097 ns
+     - 23,965
+     - the release's
+   * - G1
+     - +1.033 ns
+     - 0, 0
+     - +0.083 ns
+     - 26,668
+     - 32,077, 455,088 um2
+   * - G3
+     - +0.577 ns
+     - 0, 0
+     - +0.074 ns
+     - 26,660
+     - 32,969, 458,854 um2
+   * - G4 (run 8a)
+     - +0.577 ns
+     - 0, 0
+     - +0.074 ns
+     - 26,660
+     - 32,969 placed cells, 407,592 um2 of standard cells
+
+The sign-off's further figures for run 8a are an IR drop of 1.52%
+(27.4 mV), 147.3 mW on the workload (estimate, against 129.8 mW for the
+base revision), a mean ``clk`` arrival of 2.715 ns at ss and 1.047 ns at
+ff, 96.7% and 100% of mutants caught, 98.6% of lines and 98.2% of branches
+covered, and 32 cycles a channel in the locked testbench at 11.111 ns. Its
+own checks gave 46.05% utilization at the floorplan, a ``clk`` insertion of
+2.994 ns with 0.371 ns of skew at ss (1.148 ns and 0.138 ns at ff), the
+worst SRAM input at 0.174 ns (a clock pin), and every chain ending on a flop
+with a reset. Three attempts were not needed: the first attempt, the
+netlist, closed the period, and the misses that followed were the
+project's own targets, mended in G2 and G3.
 
 Not run or not checked
 ----------------------
