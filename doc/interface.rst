@@ -225,6 +225,12 @@ Registers
      - ``PULSES``
      - RO
      - pulses started, at the last snapshot
+   * - 0x030
+     - ``ALERTS``
+     - RW1C
+     - metal-only revision only: bit 0 ``DROPPED`` (sticky, set when a
+       result is dropped; write 1 to clear); see *Drop alert*. The base and
+       ECO revisions refuse this address.
    * - 0x100 + 4m
      - ``COEF[m]``
      - RW
@@ -254,7 +260,40 @@ A transfer is refused, with ``apb_pslverr`` and no effect, when:
   in the ``clk`` domain, while ``STATUS.CLK_IN_RESET`` is 1, or writes
   ``SNAPSHOT`` while ``SNAP_BUSY`` is 1.
 
-``CTRL`` and ``STATUS`` are always accepted.
+``CTRL`` and ``STATUS`` are always accepted, and so is ``ALERTS`` in the
+metal-only revision. Every other address, 0x02C included, is refused as
+above in every revision.
+
+Drop alert
+----------
+
+The metal-only revision adds ``ALERTS`` at 0x030, so that the framer's
+firmware can learn with one read whether any result was dropped since it
+last looked, without the snapshot handshake of ``DROPS``.
+
+* Bit 0, ``DROPPED``, is set when the output queue drops a result: the event
+  that ``DROPS`` counts. It stays set until a write with bit 0 at 1 clears it,
+  or ``presetn``. A write with bit 0 at 0 leaves it as it is. Bits 31:1 read 0
+  and ignore writes. Reads have no side effect.
+* Where a drop and a clearing write meet in one ``pclk`` cycle, the bit stays
+  1, so that no drop is lost to a clear.
+* ``rst_n`` neither sets nor clears it. A reset of either domain alone,
+  ``rst_n`` or ``presetn``, never reads as a drop, whatever the number of
+  drops before it.
+* ``ALERTS`` is always accepted, also while ``STATUS.CLK_IN_RESET`` is 1.
+* A drop that happens while ``presetn`` is asserted, or in the first two
+  ``clk`` cycles after it ends, is not recorded.
+
+A transfer starts at the ``pclk`` edge that begins its setup phase, after
+which ``apb_psel`` is 1 and ``apb_penable`` 0. A drop at a ``clk`` edge *t*
+is then seen:
+
+* by every read that starts three ``pclk`` cycles (60 ns) or more after *t*,
+* by no read that starts at most one ``clk`` cycle (13.333 ns) after *t*,
+* by a read that starts in between or not, as the two clocks' phases fall.
+
+The bound comes from the crossing, as the specification's *Drop alert*
+section derives it.
 
 Requests that meet
 ------------------

@@ -300,6 +300,12 @@ Crossings
    * - counter snapshot into the ``pclk`` copies
      - ``clk`` to ``pclk``
      - held stable until acknowledged, loaded by the ``pclk`` side
+   * - ``presetn`` into ``clk``, metal-only revision
+     - into ``clk``
+     - reset synchronizer, for the drop toggle alone
+   * - drop toggle, metal-only revision
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer of a level, then an edge flop
 
 Units
 -----
@@ -696,3 +702,72 @@ that the hand-off carries. The figures of each layout are in ``README.rst``.
 The ECO revision starts from the base revision's routed database and its
 rounds leave every spare in place, and the 90 MHz grade inserts its own
 through the same placement stage.
+
+Drop alert
+----------
+
+The metal-only revision adds the ``ALERTS`` register of :doc:`interface` to
+the ECO revision, built from the spare cells with new wiring alone. Its
+``DROPPED`` bit lives in ``pclk`` and the drop event in ``clk``. ``clk`` is
+the faster clock, so the one-cycle drop event can fall between two ``pclk``
+edges: it is carried as a level.
+
+* In ``clk``, a toggle flips at the edge after each drop event.
+* In ``pclk``, a two-flop synchronizer takes the toggle, an edge flop holds
+  the synchronized level of the cycle before, and a change between the two
+  sets ``DROPPED``. A set wins over a clearing write in the same cycle.
+
+Resets. The crossing belongs wholly to ``presetn``. The toggle is reset by
+``presetn``, released in ``clk`` through a reset synchronizer of its own
+(bypassed in ``test_mode`` like the others), and the synchronizer, the edge
+flop and ``DROPPED`` by ``presetn`` released in ``pclk``. ``rst_n`` resets
+none of them. So:
+
+* ``rst_n`` alone leaves the toggle and the flops that have seen it alone,
+  whatever level the toggle stands at, and no change crosses.
+* ``presetn`` alone clears the toggle, the synchronizer and the edge flop
+  together, while it is asserted, and they agree at 0 when it ends.
+
+A toggle reset by ``rst_n`` would return to 0 after an odd number of drops,
+and a synchronizer cleared by ``presetn`` while the toggle stood at 1 would
+see a change on release; either would set ``DROPPED`` with no drop. The
+price is that a drop in the two ``clk`` cycles after ``presetn`` ends, while
+the toggle is still held, is not recorded, which ``presetn`` clearing the bit
+makes moot.
+
+Latency. Let *t* be the ``clk`` edge that drops the result (the drop event
+is 1 after it), ``Tc`` = 13.333 ns and ``Tp`` = 20 ns. The toggle changes just
+after *t* + ``Tc``. The synchronizer's first stage takes it at the first
+``pclk`` edge *p* after that, with *p* <= *t* + ``Tc`` + ``Tp`` + d, or one edge
+later if that stage resolves to the old level; d, the toggle's clock to
+output and wire and the first stage's setup, is about 1 ns. ``DROPPED`` is set
+two edges after the first stage takes the level: at *p* + 2 ``Tp``, or *p* + 3
+``Tp`` at worst. The APB slave registers its pins, so a read that starts at
+edge *s* (the edge that begins its setup phase) takes the bit as it stands
+after edge *s* + 2 ``Tp``. The read sees the drop:
+
+* always, if *s* + 2 ``Tp`` >= *p* + 3 ``Tp``, that is *s* >= *p* + ``Tp``,
+  which holds for every *s* >= *t* + ``Tc`` + 2 ``Tp`` + d. Since ``Tc`` + d
+  < ``Tp``, every read that starts three ``pclk`` cycles (60 ns) after *t*
+  sees it.
+* never, if *s* + 2 ``Tp`` < *p* + 2 ``Tp``, that is *s* < *p*, which holds
+  for every *s* <= *t* + ``Tc``, since *p* comes after *t* + ``Tc``. No read
+  that starts within one ``clk`` cycle of *t* sees it.
+
+The bound needs ``Tc`` + d < ``Tp``, 6.7 ns of margin at 75 MHz, and the
+synchronizer's reach, which the sign-off's crossing check judges.
+
+Implementation. The change is the RTL's ``ALERTS`` register with its
+crossing, carried as a patch on a copy of the RTL, so that the released
+layouts rebuild unchanged. It takes seven flops: the toggle, two for
+``presetn``'s synchronizer in ``clk``, two synchronizer flops, the edge flop
+and ``DROPPED``. That is two more than the spare plan's five, for the reset
+synchronizer that the reset rule needs. The gates are an XOR for the toggle,
+a mux for the reset bypass, an XOR for the edge, the set and clear term, the
+address match, and an AND-OR into the read data and the refusal. The
+metal-only revision maps them onto spare cells of the ECO revision's base
+layers, with new wiring on mcon and met1 to met4 only, and every cell, the
+fill, the outline, the pins, li1 and the layers below it as they are. The
+spares used, the nets rerouted and the mask layers that change are in
+``runs/metal.rst``.
+
