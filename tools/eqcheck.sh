@@ -8,8 +8,9 @@ netlist=$2
 stages=$3
 scan=${4:-}
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_json=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 libs="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 for sram in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
   libs="$libs $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib"

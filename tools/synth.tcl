@@ -6,8 +6,12 @@ file mkdir $out_dir
 
 set_thread_count $env(FLOW_THREADS)
 
-# Read the RTL list
-set handle [open design.json]
+# Read the RTL list from the design description that DESIGN_JSON names
+set design_json design.json
+if {[info exists env(DESIGN_JSON)] && $env(DESIGN_JSON) ne ""} {
+  set design_json $env(DESIGN_JSON)
+}
+set handle [open $design_json]
 set design [read $handle]
 close $handle
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top
