@@ -28,7 +28,8 @@ SHELL := bash
         check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
         eco-port-slack check-clock-tree check-clock-tree-case check-handoff-sdc check-handoff-sdc-case \
         signoff ci clean grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
-        check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints FORCE
+        check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
+        metal-rtl metal-synth metal FORCE
 
 all: place
 
@@ -461,6 +462,9 @@ $(ECO_BUILD)/pin_table.csv: $(ECO_BUILD)/6_final.odb flow/pin_table.tcl
 
 eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
 
+# Metal-only revision on the ECO revision's base layers
+include metal/metal.mk
+
 # ECO revision checks, each with cases that must fail
 ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
 ECO_SDC_CASE := tests/cases/eco_sdc_base_adc.patch
@@ -756,3 +760,7 @@ clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
 
 FORCE:
+include metal/alerts_sim.mk
+
+# Mask layer comparison
+include metal/mask_diff.mk

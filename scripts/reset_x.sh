@@ -35,8 +35,9 @@ read -r -a simulator <<< "$SIM_COMMAND"
 command -v "${simulator[0]}" > /dev/null || fail "simulator ${simulator[0]} not found on the path"
 
 # Collect the sources
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[[ ${#rtl[@]} -gt 0 ]] || fail "design.json lists no RTL"
+design_json=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+[[ ${#rtl[@]} -gt 0 ]] || fail "$design_json lists no RTL"
 macro_models=(tb/macros/*.v)
 rtl_models=(tb/cells/*.v)
 cell_models=("$CELL_DIR/primitives.v" "$CELL_DIR/sky130_fd_sc_hd.v")
