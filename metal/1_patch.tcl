@@ -5,6 +5,10 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # Spares and their new connections
+# The presetn synchronizer in clk takes presetn from its port buffer through
+# a spare buffer of its own, because the base's hold buffer on that net has
+# no drive to spare for 600 um of wire. Where a weak gate drives a net to
+# the next cluster, the cluster's buf_4 or buf_2 drives it.
 # Each row names a spare, the register name it takes (- to keep its own) and
 # its pins with their nets. A pin left out keeps its tie. A net called
 # TIE_HI or TIE_LO is the cluster's own tie output. Nets that do not exist yet
@@ -13,9 +17,10 @@ set block [ord::get_db_block]
 # 5:0 equal to 12, net2178 bits 9:6 equal to 0, net2064 is the inverted
 # access phase), which the equivalence check proves with the rest.
 set patch {
-  spare_c04_dff_1 {u_reset_apb_clk.stage1$_DFF_PN0_} {CLK clknet_leaf_107_clk D TIE_HI RESET_B net3488 Q u_reset_apb_clk.stage1}
-  spare_c04_dff_2 {u_reset_apb_clk.stage2$_DFF_PN0_} {CLK clknet_leaf_107_clk D u_reset_apb_clk.stage1 RESET_B net3488 Q u_reset_apb_clk.stage2}
-  spare_c04_mux2_1 - {A0 u_reset_apb_clk.stage2 A1 port_logic_165 S net3464 X rst_apb_clk_n}
+  spare_c15_buf4_1 - {A port_logic_165 X alert_presetn}
+  spare_c04_dff_1 {u_reset_apb_clk.stage1$_DFF_PN0_} {CLK clknet_leaf_107_clk D TIE_HI RESET_B alert_presetn Q u_reset_apb_clk.stage1}
+  spare_c04_dff_2 {u_reset_apb_clk.stage2$_DFF_PN0_} {CLK clknet_leaf_107_clk D u_reset_apb_clk.stage1 RESET_B alert_presetn Q u_reset_apb_clk.stage2}
+  spare_c04_mux2_1 - {A0 u_reset_apb_clk.stage2 A1 alert_presetn S net3464 X rst_apb_clk_n}
   spare_c13_buf4_1 - {A u_phase_stream.drop_event X alert_drop_event_1}
   spare_c33_buf4_1 - {A alert_drop_event_1 X alert_drop_event_2}
   spare_c32_xor2_1 - {A u_alert_sync.toggle B alert_drop_event_2 X alert_toggle_next}
@@ -24,13 +29,15 @@ set patch {
   spare_c27_dff_2 {u_alert_sync.u_sync_toggle.q$_DFF_PP0_} {CLK clknet_leaf_25_pclk D u_alert_sync.u_sync_toggle.stage1 RESET_B net2068 Q u_alert_sync.u_sync_toggle.q}
   spare_c03_dff_1 {u_alert_sync.toggle_seen$_DFF_PP0_} {CLK clknet_leaf_41_pclk D u_alert_sync.u_sync_toggle.q RESET_B net2068 Q u_alert_sync.toggle_seen}
   spare_c03_xnor2_1 - {A u_alert_sync.u_sync_toggle.q B u_alert_sync.toggle_seen Y alert_no_drop}
+  spare_c03_buf4_1 - {A alert_no_drop X alert_no_drop_1}
   spare_c03_a21oi_1 - {A1 _00757_ A2 net2178 Y alert_hit_n}
   spare_c03_nor2_1 - {A alert_hit_n B net2064 Y alert_access_hit}
   spare_c03_mux2_1 - {A0 u_apb_regs.alert_dropped A1 u_apb_regs.pwdata_q\[0\] S u_apb_regs.pwrite_q X alert_data}
   spare_c03_nand2_1 - {A alert_access_hit B alert_data Y alert_taken_n}
   spare_c03_xor2_1 - {A u_apb_regs.pwrite_q B TIE_HI X alert_read}
   spare_c03_o21ai_1 - {A1 alert_taken_n A2 alert_read B1 u_apb_regs.alert_dropped Y alert_hold_n}
-  spare_c27_nand2_1 - {A alert_no_drop B alert_hold_n Y alert_dropped_next}
+  spare_c03_buf2_1 - {A alert_hold_n X alert_hold_n_1}
+  spare_c27_nand2_1 - {A alert_no_drop_1 B alert_hold_n_1 Y alert_dropped_next}
   spare_c03_dff_2 {u_apb_regs.alert_dropped$_DFFE_PP0P_} {CLK clknet_leaf_41_pclk D alert_dropped_next RESET_B net2068 Q u_apb_regs.alert_dropped}
   spare_c27_nor2_1 - {A alert_taken_n B u_apb_regs.pwrite_q Y alert_read_hit}
   spare_c27_mux2_1 - {A0 _00958_ A1 TIE_HI S alert_read_hit X alert_prdata_next}
@@ -49,7 +56,6 @@ set rewired {
 # so that a different start stops here and not in the equivalence.
 set taps {
   u_phase_stream.drop_event {u_phase_stream.drop_event$_DFF_PP0_ Q}
-  net3488 {hold3488 X}
   port_logic_165 {port_buffer_165 X}
   net3464 {load_slew3464 X}
   net2068 {rebuffer2068 X}
@@ -98,6 +104,14 @@ set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# List the spares of the start
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    lappend spares $inst
   }
 }
 
@@ -229,6 +243,44 @@ foreach spare $used {
 foreach net $held {
   $net setDoNotTouch 1
 }
+# Write which spares the patch used and which are left
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+set used_count 0
+foreach inst $spares {
+  set name [$inst getName]
+  set spare $name
+  set status left
+  foreach {row register pins} $patch {
+    if {($register ne "-" && $name eq $register) || ($register eq "-" && $name eq $row)} {
+      set spare $row
+      set status used
+    }
+  }
+  lassign [$inst getLocation] x y
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend output [[$iterm getNet] getName]
+    }
+  }
+  if {[string match *_tie $name]} {
+    set status tie
+  }
+  if {$status eq "used"} {
+    incr used_count
+  }
+  lappend rows [join [list $spare [[$inst getMaster] getName] [cluster_of $spare] [format %.3f [expr {double($x) / $dbu}]] \
+    [format %.3f [expr {double($y) / $dbu}]] $status $name [join $output " "]] ","]
+}
+set handle [open $build/spares_used.csv w]
+puts $handle "spare,master,cluster,x_um,y_um,status,instance,output_net"
+puts $handle [join [lsort $rows] "\n"]
+close $handle
+if {$used_count != [llength $used]} {
+  error "metal: the spare list counts $used_count used spares, the patch [llength $used]"
+}
+
 set handle [open $build/changed_nets.txt w]
 puts $handle [join [lsort $changed] "\n"]
 close $handle

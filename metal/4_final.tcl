@@ -49,6 +49,16 @@ foreach scene {slow fast shift_slow shift_fast} {
   puts "metal: extracted, $scene setup WNS [format %.3f [worst_slack -max -scene $scene]] ns, TNS [format %.3f [total_negative_slack -max -scene $scene]] ns, hold WNS [format %.3f [worst_slack -min -scene $scene]] ns"
 }
 
+# Check slew and load at the slow corner
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_electrical.rpt
+set handle [open $reports/6_final_electrical.rpt]
+set electrical [regexp -all -line {VIOLATED} [read $handle]]
+close $handle
+puts "metal: $electrical slew and load violations"
+if {$electrical > 0} {
+  error "metal: $electrical slew and load violations"
+}
+
 # Report the new logic's paths
 report_checks -path_delay max -corner slow -through [get_nets {alert_*}] -group_path_count 10 -endpoint_path_count 1 -format summary > $reports/6_final_new_setup.rpt
 report_checks -path_delay min -corner fast -through [get_nets {alert_*}] -group_path_count 10 -endpoint_path_count 1 -format summary > $reports/6_final_new_hold.rpt

@@ -86,3 +86,63 @@ $(METAL_BUILD)/6_final.odb: $(KEYS)/metal/6_final.key
 $(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.v $(METAL_BUILD)/6_final.spef: $(METAL_BUILD)/6_final.odb
 
 metal: $(METAL_BUILD)/6_final.gds $(METAL_NETLIST)
+
+# Checks of the metal-only revision that make signoff runs after its sign-off
+METAL_CHECKS = check-metal-clock-tree scan-shift-metal reset-x-metal sram-slew-metal metal-port-slack check-metal-views \
+               alerts-sim alerts-sim-metal mask-diff-case
+
+# Parasitics, views, pin table and hand-off SDCs of the metal-only revision
+$(eval $(call parasitics,metal_parasitics,$(METAL_BUILD),$(METAL_BUILD)/6_final.def,$(METAL_CONFIG)))
+
+METAL_VIEWS := $(METAL_BUILD)/views/$(DESIGN).lef
+
+$(KEYS)/metal_views.key: $(METAL_BUILD)/6_final.odb $(METAL_BUILD)/parasitics/ss_100C_1v60.spef FORCE
+	$(call update_key,$(METAL_BUILD)/6_final.odb $(METAL_BUILD)/parasitics/ss_100C_1v60.spef $(METAL_BUILD)/parasitics/ff_n40C_1v95.spef $(ECO_SDC) $(VIEWS_FILES))
+
+$(METAL_VIEWS): $(KEYS)/metal_views.key
+	@echo "metal views: $(METAL_BUILD)/6_final.odb"
+	$(call write_views,$(METAL_BUILD),$(ECO_SDC),$(METAL_BUILD)/logs)
+
+METAL_VIEW_PATHS := $(METAL_BUILD)/checks/view_paths_slow.csv
+
+$(METAL_VIEW_PATHS): $(METAL_VIEWS) $(METAL_BUILD)/6_final.def scripts/view_paths.tcl
+	@echo "metal view paths: $(METAL_BUILD)/6_final.def"
+	$(call view_paths,$(METAL_BUILD),$(ECO_SDC),$(METAL_BUILD)/checks)
+
+$(METAL_BUILD)/pin_table.csv: $(METAL_BUILD)/6_final.odb flow/pin_table.tcl
+	@DB=$< TABLE=$@ $(PNR) flow/pin_table.tcl > $(METAL_BUILD)/logs/pin_table.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/pin_table.log; exit 1; }
+	@grep '^pins:' $(METAL_BUILD)/logs/pin_table.log
+
+METAL_REVISION := metal-only revision
+METAL_HANDOFF_SDC := $(METAL_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc
+
+metal-layout: $(METAL_BUILD)/6_final.gds $(METAL_NETLIST) $(METAL_VIEWS) $(METAL_BUILD)/pin_table.csv $(METAL_HANDOFF_SDC)
+
+# Own checks of the metal-only revision on its sign-off's parasitics
+SIGNOFF_METAL := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_metal
+
+check-metal-views: $(METAL_VIEWS) $(METAL_VIEW_PATHS)
+	scripts/check_views.py --views $(METAL_BUILD)/views --pin-order eco/pin_order.txt $(call views_insertion,$(METAL_BUILD)/logs) \
+	  $(call view_tables,$(METAL_BUILD)/checks) --budget adc=6.7 --budget phase_out=6.7 --budget thru_out=7.3
+
+check-metal-clock-tree: $(METAL_BUILD)/6_final.def
+	TREE_DEF=$(METAL_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_METAL)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_METAL)/parasitics/ff_n40C_1v95.spef \
+	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
+
+scan-shift-metal: $(METAL_BUILD)/6_final.v
+	CHECKS=$(METAL_BUILD)/checks SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $<
+
+reset-x-metal: $(METAL_NETLIST) $(METAL_BUILD)/6_final.v
+	CHECKS=$(METAL_BUILD)/checks DESIGN_JSON=$(METAL_DESIGN) SIM_COMMAND='$(call SIM,reset_x_tb,)' NETLIST=$(METAL_NETLIST) \
+	  LAYOUT_NETLIST=$(METAL_BUILD)/6_final.v scripts/reset_x.sh
+
+sram-slew-metal: $(METAL_BUILD)/6_final.odb
+	@echo "sram-slew: $(METAL_BUILD)/6_final.odb"
+	@mkdir -p $(METAL_BUILD)/checks
+	@SLEW_DB=$(METAL_BUILD)/6_final.odb SDC=$(ECO_SDC) $(PNR) scripts/sram_slew.tcl 2>&1 | tee $(METAL_BUILD)/checks/sram_slew.log | grep '^sram-slew:'
+
+metal-port-slack: $(METAL_BUILD)/6_final.odb
+	@mkdir -p $(METAL_BUILD)/checks
+	@DB=$(METAL_BUILD)/6_final.odb SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_METAL)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_METAL)/parasitics/ff_n40C_1v95.spef \
+	  $(PNR) scripts/port_slack.tcl > $(METAL_BUILD)/checks/port_slack.log 2>&1 || { tail -20 $(METAL_BUILD)/checks/port_slack.log; exit 1; }
+	@grep '^ports:' $(METAL_BUILD)/checks/port_slack.log
