@@ -29,7 +29,8 @@ SHELL := bash
         eco-port-slack check-clock-tree check-clock-tree-case check-handoff-sdc check-handoff-sdc-case \
         signoff ci clean grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
         check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
-        metal-rtl metal-synth metal FORCE
+        metal-rtl metal-synth metal metal-layout check-metal-views check-metal-clock-tree scan-shift-metal reset-x-metal \
+        sram-slew-metal metal-port-slack alerts-sim-metal FORCE
 
 all: place
 
@@ -463,7 +464,7 @@ $(ECO_BUILD)/pin_table.csv: $(ECO_BUILD)/6_final.odb flow/pin_table.tcl
 eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
 
 # Metal-only revision on the ECO revision's base layers
-include metal/metal.mk
+include metal/metal.mk metal/alerts_sim.mk metal/mask_diff.mk
 
 # ECO revision checks, each with cases that must fail
 ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
@@ -587,8 +588,8 @@ record-fingerprints:
 	cp $(ECO_BUILD)/fingerprint.txt runs/fingerprints/eco.txt
 	cp $(GRADE90_BUILD)/fingerprint.txt runs/fingerprints/grade90.txt
 
-# Whole sign-off of both revisions and the 90 MHz grade, with the own checks of
-# each and the hand-off
+# Whole sign-off of the base, ECO and metal-only revisions and the 90 MHz
+# grade, with the own checks of each and the hand-off
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
@@ -611,14 +612,21 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: metal-only revision"; \
+	$(MAKE) --no-print-directory metal-layout || failed="$$failed metal-layout"; \
+	$(SIGNOFF) --record --out $(SIGNOFF_METAL) $(METAL_CONFIG) || failed="$$failed metal-signoff"; \
+	for step in $(METAL_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	echo "signoff: 90 MHz grade"; \
 	$(MAKE) --no-print-directory grade90 GRADE90_TARGET="$(GRADE90_SDC) gds views pins" || failed="$$failed grade90-layout"; \
 	$(SIGNOFF) --record --out $(SIGNOFF_GRADE90) $(GRADE90_CONFIG) || failed="$$failed grade90-signoff"; \
 	$(MAKE) --no-print-directory grade90-checks GRADE90_SIGNOFF=$(SIGNOFF_GRADE90) || failed="$$failed grade90-checks"; \
-	echo "signoff: hand-off of both revisions and the grade"; \
+	echo "signoff: hand-off of the three revisions and the grade"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions, the 90 MHz grade, their hand-off and every own check passed"
+	echo "signoff: the three revisions, the 90 MHz grade, their hand-off and every own check passed"
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
@@ -649,7 +657,8 @@ reset-x-eco: $(NETLIST) $(ECO_BUILD)/6_final.v
 # Hand-off SDCs of each mode and corner, with every port delay resolved
 # Each revision's delays count from its own arrivals on its hand-off netlist and SPEF.
 HANDOFF_SDC_INPUTS := constraints/shift.sdc flow/handoff_sdc.py flow/handoff_sdc.tcl tools/tools.mk
-HANDOFF_SDCS := $(BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc $(ECO_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc
+HANDOFF_SDCS := $(BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc $(ECO_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc \
+                $(METAL_HANDOFF_SDC)
 
 # Hand-off SDCs of one revision: name, build folder, SDC, setting that holds
 # the title's revision name
@@ -667,6 +676,7 @@ REVISION ?= base revision
 ECO_REVISION := ECO revision
 $(eval $(call handoff_sdc,base,$(BUILD),$(SDC),REVISION))
 $(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO_REVISION))
+$(eval $(call handoff_sdc,metal,$(METAL_BUILD),$(ECO_SDC),METAL_REVISION))
 
 # Hand-off views of both revisions and the 90 MHz grade
 # Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
@@ -675,13 +685,14 @@ $(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO_REVISION))
 # with the sign-off's frozen figures, and the hand-off SDCs are checked last.
 HANDOFF := build/handoff
 
-handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco $(HANDOFF_SDCS)
+handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco metal-layout $(HANDOFF_SDCS)
 	@$(MAKE) --no-print-directory grade90 GRADE90_TARGET="gds views pins $(GRADE90_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/grade90
-	@for revision in base eco grade90; do \
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/metal $(HANDOFF)/grade90
+	@for revision in base eco metal grade90; do \
 	  case $$revision in \
 	    base) from=$(BUILD); order=flow/pin_order.txt ;; \
 	    eco) from=$(ECO_BUILD); order=eco/pin_order.txt ;; \
+	    metal) from=$(METAL_BUILD); order=eco/pin_order.txt ;; \
 	    grade90) from=$(GRADE90_BUILD); order=flow/pin_order.txt ;; \
 	  esac; \
 	  to=$(HANDOFF)/$$revision; \
@@ -695,9 +706,15 @@ handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco $(HANDOFF_SDCS)
 	  rm -f $$from/views/$(DESIGN).sdc; \
 	  cp $$order $$to/pin_order.txt; \
 	  cp $$from/pin_table.csv $$to/; \
-	  SPARES_DB=$$from/6_final.odb SPARES_LIST=$$to/spare_cells.csv $(SPARES_CHECK) > $(HANDOFF)/spares_$$revision.log 2>&1 || { tail -20 $(HANDOFF)/spares_$$revision.log; exit 1; }; \
-	  echo "handoff: $$revision in $$to, $$(($$(wc -l < $$to/spare_cells.csv) - 1)) spare cells listed"; \
+	  if [ $$revision = metal ]; then \
+	    cp $(METAL_BUILD)/spares_used.csv $$to/spare_cells.csv; \
+	    echo "handoff: $$revision in $$to, $$(grep -c ',used,' $$to/spare_cells.csv) spare cells used, $$(grep -c ',left,' $$to/spare_cells.csv) left"; \
+	  else \
+	    SPARES_DB=$$from/6_final.odb SPARES_LIST=$$to/spare_cells.csv $(SPARES_CHECK) > $(HANDOFF)/spares_$$revision.log 2>&1 || { tail -20 $(HANDOFF)/spares_$$revision.log; exit 1; }; \
+	    echo "handoff: $$revision in $$to, $$(($$(wc -l < $$to/spare_cells.csv) - 1)) spare cells listed"; \
+	  fi; \
 	done
+	@$(call mask_diff,$(ECO_BUILD)/6_final.gds,$(METAL_BUILD)/6_final.gds,$(HANDOFF)/metal/mask_layers.csv,$(HANDOFF)/mask_layers.log)
 	@$(SIGNOFF) --out $(HANDOFF)/frozen --only frozen $(ECO_CONFIG) > $(HANDOFF)/frozen.log 2>&1 || { tail -20 $(HANDOFF)/frozen.log; exit 1; }
 	@scripts/touched_cells.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/6_final.def \
 	  --figures $(HANDOFF)/frozen/report.json --out $(HANDOFF)/eco/touched_cells.txt
@@ -760,7 +777,3 @@ clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
 
 FORCE:
-include metal/alerts_sim.mk
-
-# Mask layer comparison
-include metal/mask_diff.mk

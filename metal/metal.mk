@@ -125,9 +125,20 @@ check-metal-views: $(METAL_VIEWS) $(METAL_VIEW_PATHS)
 	scripts/check_views.py --views $(METAL_BUILD)/views --pin-order eco/pin_order.txt $(call views_insertion,$(METAL_BUILD)/logs) \
 	  $(call view_tables,$(METAL_BUILD)/checks) --budget adc=6.7 --budget phase_out=6.7 --budget thru_out=7.3
 
+# Both trees, each with the new sinks that the change joined to its leaves
+METAL_NEW_SINKS_clk := u_reset_apb_clk.stage*/CLK u_alert_sync.toggle*/CLK
+METAL_NEW_SINKS_pclk := u_alert_sync.u_sync_toggle.*/CLK u_alert_sync.toggle_seen*/CLK u_apb_regs.alert_dropped*/CLK
+
 check-metal-clock-tree: $(METAL_BUILD)/6_final.def
-	TREE_DEF=$(METAL_BUILD)/6_final.def SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_METAL)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_METAL)/parasitics/ff_n40C_1v95.spef \
-	  $(TIMING_CHECK) scripts/check_clock_tree.tcl
+	@mkdir -p $(METAL_BUILD)/checks
+	@for clock in clk pclk; do \
+	  case $$clock in clk) sinks='$(METAL_NEW_SINKS_clk)' ;; pclk) sinks='$(METAL_NEW_SINKS_pclk)' ;; esac; \
+	  CLOCK=$$clock NEW_SINKS="$$sinks" TREE_DEF=$(METAL_BUILD)/6_final.def SDC=$(ECO_SDC) \
+	    SPEF_SLOW=$(SIGNOFF_METAL)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_METAL)/parasitics/ff_n40C_1v95.spef \
+	    $(TIMING_CHECK) scripts/check_clock_tree.tcl > $(METAL_BUILD)/checks/clock_tree_$$clock.log 2>&1 \
+	    || { grep '^check:' $(METAL_BUILD)/checks/clock_tree_$$clock.log | tail -20; exit 1; }; \
+	  grep '^check:' $(METAL_BUILD)/checks/clock_tree_$$clock.log | grep -v 'also late'; \
+	done
 
 scan-shift-metal: $(METAL_BUILD)/6_final.v
 	CHECKS=$(METAL_BUILD)/checks SIM_COMMAND='$(call SIM,scan_shift_tb,)' scripts/scan_shift.py --netlist $<
@@ -146,3 +157,7 @@ metal-port-slack: $(METAL_BUILD)/6_final.odb
 	@DB=$(METAL_BUILD)/6_final.odb SDC=$(ECO_SDC) SPEF_SLOW=$(SIGNOFF_METAL)/parasitics/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_METAL)/parasitics/ff_n40C_1v95.spef \
 	  $(PNR) scripts/port_slack.tcl > $(METAL_BUILD)/checks/port_slack.log 2>&1 || { tail -20 $(METAL_BUILD)/checks/port_slack.log; exit 1; }
 	@grep '^ports:' $(METAL_BUILD)/checks/port_slack.log
+
+# The drop alert bench on the final netlist
+alerts-sim-metal: $(METAL_BUILD)/6_final.v
+	@$(MAKE) --no-print-directory alerts-sim-netlist ALERTS_NETLIST=$(METAL_BUILD)/6_final.v

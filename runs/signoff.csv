@@ -42,3 +42,17 @@ polaris_das_eco,setup_slack_ns,0.700679
 polaris_das_eco,synth_cells,23965
 polaris_das_eco,timed_endpoints,37556
 polaris_das_eco,wire_length_um,2.21273e+06
+polaris_das_metal,bench_cycles_per_channel,32
+polaris_das_metal,cell_area_um2,410825
+polaris_das_metal,core_area_um2,5.22871e+06
+polaris_das_metal,die_area_um2,5.33278e+06
+polaris_das_metal,excepted_endpoints,3012
+polaris_das_metal,exceptions,16
+polaris_das_metal,hold_slack_ns,0.085906
+polaris_das_metal,max_delays_ns,89.333
+polaris_das_metal,period_ns,13.333
+polaris_das_metal,power_mw,130.958
+polaris_das_metal,setup_slack_ns,0.700352
+polaris_das_metal,synth_cells,24066
+polaris_das_metal,timed_endpoints,37583
+polaris_das_metal,wire_length_um,2.21906e+06

@@ -8,8 +8,8 @@ set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
-# Limits on clk
-set clock clk
+# Limits on the clock, clk unless CLOCK names pclk
+set clock [expr {[info exists ::env(CLOCK)] && $::env(CLOCK) ne "" ? $::env(CLOCK) : "clk"}]
 set max_insertion 3.5
 set max_skew 0.6
 
@@ -64,7 +64,7 @@ if {$spef_read == 0} {
 }
 sta::worst_slack_cmd max
 
-# Collect the sinks of clk
+# Collect the sinks of the clock
 # Every register clock pin counts, the registers behind clock gates and the
 # macros' clk0 and clk1 included. A clock gate is no sink, because its output
 # is itself a clock.
@@ -89,8 +89,10 @@ foreach pin $sinks {
 }
 
 # Add any SRAM clock pin that the timer does not list as a register
+# The SRAMs run on clk alone.
 set sink_names [lmap sink $sinks {get_full_name $sink}]
-foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] {
+set sram_cells [expr {$clock eq "clk" ? [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] : {}}]
+foreach cell $sram_cells {
   foreach pin [get_pins -quiet -of_objects $cell -filter "name =~ clk*"] {
     if {[lsearch -exact $sink_names [get_full_name $pin]] < 0} {
       lappend sinks $pin
@@ -130,6 +132,25 @@ foreach pin $sinks {
       lappend arrivals($corner) [list [dict get $found $corner] [get_full_name $pin]]
     } elseif {$corner eq "slow"} {
       incr missing
+    }
+  }
+}
+
+# List the named sinks, such as a metal-only change's new flops
+if {[info exists ::env(NEW_SINKS)] && $::env(NEW_SINKS) ne ""} {
+  foreach pattern $::env(NEW_SINKS) {
+    set matched 0
+    foreach corner {slow fast} {
+      foreach item $arrivals($corner) {
+        if {[string match $pattern [lindex $item 1]]} {
+          puts "check: $corner corner, new sink [lindex $item 1] at [format %.3f [lindex $item 0]] ns"
+          incr matched
+        }
+      }
+    }
+    if {$matched == 0} {
+      puts "check: FAIL new sinks: $pattern matches no sink of $clock"
+      exit 1
     }
   }
 }

@@ -60,6 +60,12 @@ scheme = "qualified"
 from = ["u_config_sync.held_pulses", "u_config_sync.held_drops"]
 reason = "counter snapshot, held in clk until the pclk copies load under the synchronized acknowledge"
 
+# The drop alert bench, whose plusargs repeat ALERTS_PLUSARGS of metal/alerts_sim.mk
+[[extra_bench]]
+top = "alerts_tb"
+files = ["tb/alerts_tb.sv"]
+plusargs = ["+test=rules", "+test=latency"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
