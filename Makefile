@@ -762,7 +762,7 @@ function:
 
 # Continuous integration, every step run and the failures listed at the end
 CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
-            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case
+            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim
 
 ci: tools
 	@failed=""; \
