@@ -30,7 +30,7 @@ SHELL := bash
         signoff ci clean grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
         check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
         metal-rtl metal-synth metal metal-layout check-metal-views check-metal-clock-tree scan-shift-metal reset-x-metal \
-        sram-slew-metal metal-port-slack alerts-sim-metal FORCE
+        sram-slew-metal metal-port-slack alerts-sim-metal metal-image FORCE
 
 all: place
 

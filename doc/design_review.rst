@@ -445,6 +445,98 @@ R14 against it.
        parasitics.
      - ``grade90-checks`` in ``make signoff``
 
+Release 1.4
+-----------
+
+Release 1.4 adds the metal-only revision, which builds the ``ALERTS``
+register of the ECO revision from its spare cells with new wiring alone.
+The plan's review raised R11, R12, R13 and R15 against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R11
+     - The metal-only change would be judged against a rebuilt ECO
+       revision whose cells stand elsewhere than on the masks, and the
+       record check would not see it.
+     - high
+     - Every layout stage runs at 8 threads, and the metal-only build
+       stops unless the ECO revision's base layers equal the fingerprint
+       committed in release 1.3. Its sign-off starts ``[frozen]`` from that
+       revision's final layout and keeps ``base_layers``.
+     - the start check of ``make metal`` (``fingerprint: PASS, equal to
+       runs/fingerprints/eco.txt``), ``make check-fingerprint-case``, the
+       metal-only sign-off's ``frozen`` (``base_layers``: 0 changes)
+   * - R12
+     - A spare's pins are on li1 and routing starts at met1, so the first
+       spare connected needs a new mcon, on a layer the plan kept frozen.
+     - high
+     - The change may use mcon, met1 to met4 and their vias. The router
+       drops its contacts inside the spares' li1 pins, the frozen
+       ``layers`` list holds only met5 and via4, since a DEF via spans the
+       layers on both sides of it, and the hand-off compares the two GDS
+       layer by layer.
+     - ``mask_layers.csv`` of ``make handoff`` (li1 and below unchanged,
+       mcon and met1 to met4 changed), ``make mask-diff-case`` (one cell
+       moved), the sign-off's ``frozen``
+   * - R13
+     - After an odd number of drops the toggle stands at 1. A toggle reset
+       by ``rst_n``, or a synchronizer cleared by ``presetn`` alone, then
+       shows a change and sets ``DROPPED`` with no drop.
+     - high
+     - The crossing belongs wholly to ``presetn``: the toggle is reset by
+       ``presetn`` released in ``clk`` by a synchronizer of its own, the
+       synchronizer and the edge flop by ``presetn`` in ``pclk``, and
+       ``rst_n`` by neither (*Drop alert* in the specification).
+     - ``tb/alerts_tb.sv`` ``+test=rules`` (a cleared bit through ``rst_n``
+       alone and through ``presetn`` alone, the toggle at 1), which fails on
+       a copy with the toggle on ``rst_n`` and on one with the synchronizer
+       left unreset
+   * - R15
+     - The metal-only configuration would read the one design description,
+       so its RTL comparison would fail on the new registers and the benches
+       would never see them.
+     - medium
+     - ``rtl/`` stays as released, make applies ``metal/alerts.patch`` to a
+       copy, ``metal/design.json`` names the copy, and the ``ALERTS`` bench
+       is an extra bench of the metal-only configuration.
+     - the metal-only sign-off's ``rtl``, ``equiv``, ``bench``,
+       ``gatesim`` and ``mutants``, ``make alerts-sim`` in CI and
+       ``alerts-sim-metal`` on the final netlist
+   * - C26
+     - The router could not enter a pin that the tap ``_00899_`` reaches,
+       because the held wiring of its neighbour walled it in once the tap
+       was rerouted.
+     - medium
+     - The patch takes ``net2064``, a copy of the same signal beside the
+       cluster.
+     - ``make metal`` (0 routing violations) and the sign-off's ``routing``
+   * - C27
+     - A weak spare gate driving the next cluster broke the slew limit
+       (1.74 ns), and the base's hold buffer on ``presetn`` was overloaded by
+       the new branch.
+     - medium
+     - ``presetn`` reaches the new synchronizer through a spare ``buf_4``,
+       and nets that cross clusters leave through the cluster's buffers.
+       The final step fails on any slew or load violation.
+     - the metal-only sign-off's ``electrical`` (run M1 failed, run M2
+       passed), ``make metal``
+   * - C28
+     - The spare flops that the change uses join the clock trees as new
+       sinks, which the clock-tree check of ``clk`` alone would not show
+       for ``pclk``.
+     - medium
+     - ``make check-metal-clock-tree`` judges both trees and prints each
+       new sink's arrival. The sign-off's frozen ``clock_tree`` lists the
+       renamed flops under ``except`` with the reason.
+     - ``make check-metal-clock-tree``, the sign-off's ``frozen``
+
 Mutation survivors
 ------------------
 

@@ -10,7 +10,8 @@ The block ships in two revisions with the same RTL and the same ports. The
 base revision fits the current top-level budgets. The ECO revision fits the
 top-level revision that moves the trace buffer controller, which still
 awaits its owner's approval, so you take the one that matches your top
-level.
+level. A metal-only revision of the ECO revision adds the ``ALERTS``
+register on new metal masks alone (see *Metal-only revision*).
 
 Revisions
 ---------
@@ -48,6 +49,38 @@ Everything else is shared: the outline, the clock trees, every flop and
 clock buffer, the other pins and the scan chains. The ECO revision adds
 buffers on the wires from through-bus stage 2 to the new exit pins and moves
 the exit port buffers under those pins.
+
+Metal-only revision
+-------------------
+
+The metal-only revision is the ECO revision with the ``ALERTS`` register
+added (*Drop alert* in :doc:`interface`). It is built from the ECO
+revision's spare cells with new wiring alone, so it goes to the foundry as
+new masks for these layers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS layer
+     - Mask
+   * - 67/44
+     - mcon
+   * - 68/20, 68/44
+     - met1, via
+   * - 69/20, 69/44
+     - met2, via2
+   * - 70/20, 70/44
+     - met3, via3
+   * - 71/20
+     - met4
+
+li1 and every layer below it, via4 and met5 are the ECO revision's. Its
+ports, pins, pin order, outline, budgets, SDC and clock trees are the ECO
+revision's too, and ``build/handoff/metal`` holds the same views as
+``build/handoff/eco`` with its own timing. The 26 spares that it uses are
+no longer spares, and the seven flops among them carry the names of the new
+registers. They are not scan flops and are in no chain. The base revision
+and the 90 MHz grade have no ``ALERTS`` register and refuse 0x030.
 
 90 MHz grade
 ------------
@@ -97,8 +130,8 @@ order as the base revision.
 Views
 -----
 
-``make handoff`` builds both revisions and collects their views in
-``build/handoff/base`` and ``build/handoff/eco``:
+``make handoff`` builds every revision and collects their views in
+``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/metal``:
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +159,11 @@ Views
        orientation, cluster and nearest clock leaves, see *Spare cells*)
    * - ECO only
      - ``touched_cells.txt``
+   * - metal-only only
+     - ``mask_layers.csv`` (each GDS layer against the ECO revision's:
+       changed or not, and the area that differs); ``spare_cells.csv``
+       gives each spare's status (used or left), its instance name now and
+       the net it drives
 
 Each Liberty view is written in a session with only its own corner loaded,
 from the functional SDC with its driving cells held off, so that the fast

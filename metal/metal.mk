@@ -161,3 +161,9 @@ metal-port-slack: $(METAL_BUILD)/6_final.odb
 # The drop alert bench on the final netlist
 alerts-sim-metal: $(METAL_BUILD)/6_final.v
 	@$(MAKE) --no-print-directory alerts-sim-netlist ALERTS_NETLIST=$(METAL_BUILD)/6_final.v
+
+# Pictures for the run records: the whole layout, and the change alone
+metal-image: $(METAL_BUILD)/6_final.def
+	DEF=$(METAL_BUILD)/6_final.def IMAGE=runs/metal_route.png IMAGE_WIDTH=800 $(PICTURE) flow/image.tcl
+	metal/change_map.py --def $(METAL_BUILD)/6_final.def --nets $(METAL_BUILD)/changed_nets.txt --spares $(METAL_BUILD)/spares_used.csv \
+	  $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef) --out runs/metal_change.svg
