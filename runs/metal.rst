@@ -145,6 +145,26 @@ fails on any slew or load violation, and caught a 50 fF load on the
 ``o21ai_1`` that drove the hold term before the ``buf_2`` went in. Run M2
 passed every check.
 
+Release run
+-----------
+
+Run 10a is ``make signoff`` from an empty build folder in a fresh clone at
+commit 0426da4 (92 minutes on 8 threads). It rebuilt the ECO revision to
+release 1.3's fingerprint, built this revision to the same layout as run M2,
+and ended with ``signoff: the three revisions, the 90 MHz grade, their
+hand-off and every own check passed``. ``signoff run --release`` on its
+build then ended with:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF PASS polaris_das_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` was not applicable because the clone has no lock folder beside it.
+
 Not covered
 -----------
 
