@@ -152,6 +152,15 @@ so that later pulses unwrap correctly. ``phase_last`` follows the rules of
 the specification's *Output stream* section. ``phase_valid`` is 0 while
 ``rst_n`` is asserted.
 
+The queue holds at least eight results, and the output registers hold one
+more. No exact depth is given, and a testbench must not assume one. With
+``phase_ready`` at 0 from the start of a pulse, the block keeps the first
+results of the pulse up to its number of places and drops the rest. You can
+therefore measure the places at the ports, as the results of such a pulse
+less the drops that ``DROPS`` gains from it. A result is dropped at the
+``clk`` edge at which it reaches the full queue. A transfer at an earlier
+edge makes room for it, and a transfer at that edge or later does not.
+
 Through-bus
 -----------
 
@@ -281,8 +290,11 @@ last looked, without the snapshot handshake of ``DROPS``.
   ``rst_n`` or ``presetn``, never reads as a drop, whatever the number of
   drops before it.
 * ``ALERTS`` is always accepted, also while ``STATUS.CLK_IN_RESET`` is 1.
-* A drop that happens while ``presetn`` is asserted, or in the first two
-  ``clk`` cycles after it ends, is not recorded.
+* A drop at a ``clk`` edge *t* is not recorded if ``presetn`` is asserted at
+  any time from the ``clk`` edge before *t* to the one after it. A drop at
+  the first ``clk`` edge after ``presetn`` ends is therefore lost, and a drop
+  at the second edge is recorded. The release of ``presetn`` in ``pclk``
+  does not widen this window. ``DROPS`` counts every drop, recorded or not.
 
 A transfer starts at the ``pclk`` edge that begins its setup phase, after
 which ``apb_psel`` is 1 and ``apb_penable`` 0. A drop at a ``clk`` edge *t*

@@ -41,8 +41,8 @@ Mapping
 -------
 
 The new RTL was synthesized (``make metal-synth``) and its seven new
-registers and their fan-in cones were mapped by hand onto spares near where
-they are needed. The address match reuses the base's own decode, whose nets
+registers and their fan-in cones are mapped onto spares near where they are
+needed by the explicit patch table in ``metal/1_patch.tcl``. The address match reuses the base's own decode, whose nets
 ``_00757_`` (word bits 5:0 equal to 12) and ``net2178`` (bits 9:6 equal to 0)
 together give 0x030, and ``net2064``, the inverted access phase. The sign-off's
 ``equiv`` and ``rtl`` checks prove the result against the synthesized and the

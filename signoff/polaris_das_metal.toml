@@ -75,7 +75,7 @@ reason = "registers are word aligned, so the byte address bits 1:0 are ignored"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; the SDC's limit holds them"
 
-# Frozen since the ECO revision as taped out
+# Frozen since release 1.3's ECO revision, as rebuilt by make
 # The change is wiring on mcon and met1 to met4 with their vias. A DEF via
 # spans the layers on both sides of it, so the new mcon vias touch li1 there
 # and only met5 and via4 stay listed. The GDS comparison of the hand-off

@@ -23,14 +23,16 @@ module alerts_tb;
   localparam int STATUS_CLK_IN_RESET = 2;
   localparam int STATUS_SNAP_BUSY    = 3;
 
-  // GAUGE 4 starts at channel 1, so each pulse gives ten results. With
-  // phase_ready low they meet nine places (eight in the queue and the output
-  // register), so a pulse drops exactly its last result.
-  localparam int GAUGE       = 4;
-  localparam int LASER_DELAY = 8;
-  localparam int CHANNELS    = 11;
-  localparam int SHIFT       = 4;
-  localparam int RESULTS     = 10;
+  // A pulse with phase_ready low must drop exactly its last result. The
+  // queue's depth is not assumed: bring-up counts the places at the ports and
+  // sizes CHANNELS from them, starting from the minimum that the interface's
+  // Phase stream section gives (eight in the queue, one output register).
+  localparam int GAUGE         = 4;
+  localparam int LASER_DELAY   = 8;
+  localparam int SHIFT         = 4;
+  localparam int QUEUE_MIN     = 8;
+  localparam int FIRST_CHANNEL = (GAUGE + 3) / 4;
+  localparam int CHANNELS_MAX  = 2560;
 
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_OFFSET = 3.217;
@@ -239,8 +241,11 @@ module alerts_tb;
     end
   end
 
-  // pulse window in clk cycles
-  int pulse_span = CHANNELS * 32 + 400;
+  // pulse shape, set by bring-up
+  int channels = 0;
+  int results = 0;
+  int places = 0;
+  int pulse_span = 0;
 
   // one pulse, then drain
   task automatic run_pulse(longint start, longint release_at, bit ready);
@@ -253,7 +258,7 @@ module alerts_tb;
     pulse_edge = start;
     wait_clk_edge(start + pulse_span);
     ready_high = 1;
-    wait_clk_edge(start + pulse_span + 40);
+    wait_clk_edge(start + pulse_span + channels + 40);
     pulse_edge = -1;
     release_edge = -1;
     if (phase_valid !== 1'b0) fail($sformatf("phase_valid %b after the queue drained", phase_valid));
@@ -422,6 +427,54 @@ module alerts_tb;
   // ---------------------------------------------------------------------
   // bring-up
 
+  // Stop the datapath for the commit, which would otherwise wait for a pulse
+  // start.
+  task automatic set_channels(int count);
+    channels = count;
+    pulse_span = channels * 32 + 400;
+    note($sformatf("CHANNELS = %0d", channels));
+    apb_write(ADDR_CTRL, 32'h0, 0);
+    apb_write(ADDR_CHANNELS, channels, 0);
+    commit($sformatf("CHANNELS %0d", channels));
+    apb_write(ADDR_CTRL, 32'h1, 0);
+    repeat (100) @(negedge clk);
+  endtask
+
+  // With phase_ready low from the pulse start, the block keeps as many
+  // results as it has places and drops the rest. Grow CHANNELS until a pulse
+  // drops, then trim it until the pulse drops one result alone.
+  task automatic size_pulses();
+    int dropped;
+    dropped = -1;
+    for (int round = 0; round < 12 && dropped != 1 && errors == 0; round++) begin
+      if (round > 0 && dropped == 0) begin
+        if (channels >= CHANNELS_MAX) begin
+          fail($sformatf("no drop with CHANNELS at %0d", CHANNELS_MAX));
+          break;
+        end
+        set_channels(2 * channels < CHANNELS_MAX ? 2 * channels : CHANNELS_MAX);
+      end else if (round > 0) begin
+        set_channels(channels - (dropped - 1));
+      end
+
+      // results, then places
+      run_pulse(clk_edge + 10, -1, 1);
+      results = transfers;
+      if (results == 0 || last_transfer_flag !== 1'b1)
+        fail($sformatf("sizing: %0d results, last with phase_last %b", results, last_transfer_flag));
+      count_drops(0, "sizing, ready high", dropped);
+      run_pulse(clk_edge + 10, -1, 0);
+      count_drops(-1, "sizing, ready low", dropped);
+      places = results - dropped;
+      if (dropped == 0) note($sformatf("sizing: %0d results a pulse, none dropped with phase_ready low", results));
+      else note($sformatf("sizing: %0d results a pulse, %0d dropped with phase_ready low, %0d places",
+                          results, dropped, places));
+    end
+    if (dropped != 1) fail($sformatf("sizing: %0d results dropped, 1 wanted", dropped));
+    if (places < QUEUE_MIN + 1)
+      fail($sformatf("sizing: %0d places, at least %0d expected", places, QUEUE_MIN + 1));
+  endtask
+
   task automatic bring_up();
     logic [31:0] info;
     int dropped;
@@ -450,13 +503,15 @@ module alerts_tb;
     apb_write(ADDR_CTRL, 32'h0, 0);
     apb_write(ADDR_GAUGE, GAUGE, 0);
     apb_write(ADDR_LASER_DELAY, LASER_DELAY, 0);
-    apb_write(ADDR_CHANNELS, CHANNELS, 0);
     apb_write(ADDR_SHIFT, SHIFT, 0);
     for (int m = 0; m < taps / 4; m++) apb_write(ADDR_COEF + 12'(4 * m), 32'h1735_5317 + 32'(m), 0);
-    commit("bring-up");
-    apb_write(ADDR_CTRL, 32'h1, 0);
-    repeat (100) @(negedge clk);
+    set_channels(FIRST_CHANNEL + QUEUE_MIN + 2);
     count_drops(0, "bring-up", dropped);
+    size_pulses();
+
+    // Reset ALERTS again, since sizing set DROPPED.
+    apb_reset(4);
+    wait_not_pending("bring-up");
   endtask
 
   // ---------------------------------------------------------------------
@@ -492,9 +547,9 @@ module alerts_tb;
 
     // streaming with no drop
     run_pulse(clk_edge + 10, -1, 1);
-    if (transfers != RESULTS || last_transfer_flag !== 1'b1)
+    if (transfers != results || last_transfer_flag !== 1'b1)
       fail($sformatf("streaming: %0d results, last with phase_last %b; %0d and 1 expected",
-                     transfers, last_transfer_flag, RESULTS));
+                     transfers, last_transfer_flag, results));
     count_drops(0, "streaming", dropped);
     expect_alerts(1, "after streaming");
 
@@ -648,9 +703,9 @@ module alerts_tb;
     case_start("stream timing");
     start = clk_edge + 10;
     run_pulse(start, -1, 1);
-    if (transfers != RESULTS || last_transfer_flag !== 1'b1)
+    if (transfers != results || last_transfer_flag !== 1'b1)
       fail($sformatf("%0d results, last with phase_last %b; %0d and 1 expected",
-                     transfers, last_transfer_flag, RESULTS));
+                     transfers, last_transfer_flag, results));
     count_drops(0, "ready high", dropped);
     release_first = first_valid_edge - start;
     release_last = last_transfer_edge - start;
@@ -791,6 +846,70 @@ module alerts_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // presetn window
+
+  // One drop at a given clk edge counted from the end of presetn: 0 is the
+  // last edge with presetn asserted, 1 the first edge after it ends. presetn
+  // ends half a clk cycle before that first edge and at least 2 ns from a
+  // pclk edge, so that neither reset synchronizer sees a race.
+  task automatic presetn_drop(int edge_number, logic [31:0] expected);
+    longint  start;
+    longint  drop_edge;
+    realtime release_time;
+    realtime phase;
+    string   name;
+    int      dropped;
+
+    start = -1;
+    for (longint candidate = clk_edge + 20; candidate < clk_edge + 23 && start < 0; candidate++) begin
+      release_time = clk_time(candidate + drop_offset - edge_number) + clk_step / 2.0;
+      phase = release_time - pclk_at_or_before(release_time);
+      if (phase > 2.0 && phase < PCLK_PERIOD - 2.0) start = candidate;
+    end
+    if (start < 0) begin
+      fail("bench: no pulse start keeps presetn clear of pclk");
+      return;
+    end
+    drop_edge = start + drop_offset;
+    release_time = clk_time(drop_edge - edge_number) + clk_step / 2.0;
+    name = $sformatf("drop at clk edge %0d after presetn", edge_number);
+    note($sformatf("%s: presetn ends at %.3f ns, drop edge at %.3f ns",
+                   name, release_time, clk_time(drop_edge)));
+
+    fork
+      run_pulse(start, -1, 0);
+      begin
+        #(release_time - 4.0 * PCLK_PERIOD - $realtime);
+        presetn = 0;
+        #(release_time - $realtime);
+        presetn = 1;
+        if (clk_edge != drop_edge - edge_number)
+          fail($sformatf("bench: presetn ended after clk edge %0d, %0d wanted", clk_edge, drop_edge - edge_number));
+      end
+    join
+    wait_not_pending(name);
+
+    // DROPS counts the drop whether or not DROPPED records it, and the
+    // toggle flips only for a recorded one.
+    count_drops(1, name, dropped);
+    toggle_level = int'(expected[0]);
+    expect_alerts(expected, name);
+  endtask
+
+  task automatic test_presetn_lost();
+    case_start("drop while presetn or its clk release holds the toggle");
+    presetn_drop(0, 0);
+    presetn_drop(1, 0);
+    case_done();
+  endtask
+
+  task automatic test_presetn_recorded();
+    case_start("drop just after the toggle's release");
+    presetn_drop(2, 1);
+    case_done();
+  endtask
+
+  // ---------------------------------------------------------------------
   // main
 
   initial begin
@@ -815,6 +934,8 @@ module alerts_tb;
         end else begin
           test_latency();
           test_meeting();
+          test_presetn_lost();
+          test_presetn_recorded();
         end
       end
       default: fail($sformatf("unknown test %s", test_name));
