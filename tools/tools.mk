@@ -34,3 +34,7 @@ TIMING_CHECK = openroad -no_splash -threads $(THREADS) -exit
 
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+# Trials that the layout stages take back, a procedure try_and_undo
+TRIAL_HOOK := tools/trial.tcl
+export TRIAL_HOOK
