@@ -108,12 +108,74 @@ foreach region [$block getRegions] {
 # 13.333 ns). The slower leaves then take padding stages up the tree, which
 # reached 3.28 ns at 11.111 ns. A faster grade sets CTS_CLUSTER_DIAMETER to
 # bring its clusters back to the release's size.
-set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+proc build_tree {diameter size} {
+  set options [list -sink_clustering_max_diameter $diameter]
+  if {$size ne ""} {
+    lappend options -sink_clustering_size $size
+  }
+  clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 {*}$options -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+}
+
+# Return the latest clk arrival at a sink at the slow corner, in ns
+proc clk_latest {} {
+  estimate_parasitics -placement
+  set sinks [concat [all_registers -clock clk -clock_pins] \
+               [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]]
+  set latest 0.0
+  foreach pin $sinks {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        set latest [expr {max($latest, [$path arrival] * 1e9)}]
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Keep the shortest of several trees
+# The builder's tree turns over on small changes of the placement: 20 flops
+# moved by one site took the same settings from 2.78 to 3.42 ns. With
+# CTS_TRIALS set, each leaf span and size is built, timed and taken back,
+# and the shortest is built again, which gives the same tree.
+set diameter $::env(CTS_CLUSTER_DIAMETER)
+set size ""
+if {$::env(CTS_TRIALS) ne ""} {
+  source $::env(TRIAL_HOOK)
+  set best ""
+  foreach {trial_diameter trial_size} $::env(CTS_TRIALS) {
+    if {$trial_size eq "open"} {
+      set trial_size ""
+    }
+    estimate_parasitics -placement
+    set latest [try_and_undo {
+      build_tree $trial_diameter $trial_size
+      clk_latest
+    }]
+    puts [format "cts: trial span %s um, size %s: clk latest %.3f ns" $trial_diameter [expr {$trial_size eq "" ? "open" : $trial_size}] $latest]
+    if {$best eq "" || $latest < [lindex $best 0]} {
+      set best [list $latest $trial_diameter $trial_size]
+    }
+  }
+  lassign $best latest diameter size
+  puts [format "cts: building the tree at span %s um, size %s" $diameter [expr {$size eq "" ? "open" : $size}]]
+}
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 -sink_clustering_max_diameter $cluster_diameter -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+build_tree $diameter $size
 report_cts -out_file $reports/3_cts_tree.rpt
 detailed_placement
+
+# Stop on a long tree
+# Sign-off's extraction read a routed tree up to 0.21 ns later than this
+# estimate, so a new layout sets its stop below the 3.5 ns limit.
+set latest [clk_latest]
+puts [format "cts: clk latest %.3f ns at the slow corner with the tree built, stop above %s ns" $latest $::env(CTS_INSERTION_STOP)]
+if {$latest > $::env(CTS_INSERTION_STOP)} {
+  error "cts: the clk tree reaches [format %.3f $latest] ns, over the stop at $::env(CTS_INSERTION_STOP) ns"
+}
 
 # Hold the spare flops
 # The tree builder stops on a dont_touch flop, even one off the clock, so

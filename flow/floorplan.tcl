@@ -12,7 +12,7 @@ set row_height 2.72
 # Each flop is counted at the area of its scan twin, since the twins are
 # swapped in before placement. Taps follow the platform rule, one
 # tapvpwrvgnd_1 every 28 um of row staggered by 14 um, 1.6% of the free core.
-set utilization 0.46
+set utilization $::env(CORE_UTILIZATION)
 set aspect 1.7
 set tap_share 0.016
 set cell_area 0.0
@@ -43,12 +43,11 @@ puts "floorplan: macros [format %.0f $macro_area] um2"
 puts "floorplan: core = (cells + macros x (1 - $tap_share)) / ($utilization - $tap_share) = [format %.0f $core_area] um2"
 puts "floorplan: sized core [format %.2f $sized_width] x [format %.2f $sized_height] um after snapping to sites and rows"
 
-# Keep the outline of RTL freeze
-# The sizing above gave this core for the frozen netlist. The outline is part
-# of the specification from then on, so the sizing is only reported.
-set core_width 2980.34
-set core_height 1754.40
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, fixed at RTL freeze"
+# Take the outline from the settings
+# Each layout's outline is derived in the specification and fixed from then
+# on, so the sizing above is only reported.
+lassign $::env(CORE_SIZE) core_width core_height
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, as set"
 
 # Make the die and rows
 set margin_x [expr {24 * $site_width}]
@@ -94,7 +93,7 @@ set small_height 397.5
 set large_width 683.1
 set large_height 416.54
 set centre [expr {$site_width * round($core_width / 2.0 / $site_width)}]
-set corridor_width 200.0
+set corridor_width $::env(CORRIDOR_WIDTH)
 set corridor_west [expr {$centre - $corridor_width / 2.0}]
 set corridor_east [expr {$centre + $corridor_width / 2.0}]
 set band_south $large_height

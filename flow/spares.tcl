@@ -4,8 +4,8 @@ source [file dirname [info script]]/pin_order.tcl
 
 # Cluster mix: row, name, master
 # The tie cell stands inside a row of spares, a site from each neighbour.
-set spare_mix {
-  0 dff   dfrtp_1
+set spare_mix [subst {
+  0 dff   $::env(SPARE_FLOP)
   0 inv   inv_2
   0 nand2 nand2_1
   0 nor2  nor2_1
@@ -17,8 +17,8 @@ set spare_mix {
   2 xnor2 xnor2_1
   2 buf2  buf_2
   2 buf4  buf_4
-  2 dff   dfrtp_1
-}
+  2 dff   $::env(SPARE_FLOP)
+}]
 
 # Spread settings, in um and clusters
 # The cover reaches every 20 um logic bin within spare_reach of a centre.
@@ -30,7 +30,7 @@ set spare_mix {
 # budget (650 cells at 13 a cluster) allows.
 set spare_reach   190.0
 set spare_bar     195.0
-set spare_target  42
+set spare_target  $::env(SPARE_TARGET)
 set spare_limit   50
 set spare_bin 20.0
 
@@ -110,8 +110,11 @@ proc spare_eco_points {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {spare_um $value}] x1 y1 x2 y2
-  set base [read_pin_order $::env(PIN_ORDER)]
   set points {}
+  if {$::env(ECO_PIN_ORDER) eq ""} {
+    return $points
+  }
+  set base [read_pin_order $::env(PIN_ORDER)]
   foreach group [read_pin_order $::env(ECO_PIN_ORDER)] {
     if {$group in $base} {
       continue

@@ -7,12 +7,39 @@ set setup_script [file join [file dirname [info script]] .. flow setup.tcl]
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-# Set the targets
-set target_utilization 46.0
+# Read the layout's own targets
+# These have no default here. A layout whose settings leave one out stops the
+# check, so that it is never held to another layout's numbers.
+proc target {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "check: ERROR $name is not set, give it in the layout's settings"
+    exit 1
+  }
+  return [string trim $::env($name)]
+}
+
+proc size_target {name} {
+  set value [target $name]
+  if {![string is double -strict $value] || $value <= 0} {
+    puts "check: ERROR $name is '$value', not a positive number"
+    exit 1
+  }
+  return [expr {double($value)}]
+}
+
+set target_utilization [size_target FLOORPLAN_CHECK_UTILIZATION]
+set corridor_width [size_target CORRIDOR_WIDTH]
+set least_free_east [size_target FLOORPLAN_CHECK_FREE_EAST]
+set apb_side [target FLOORPLAN_CHECK_APB_SIDE]
+if {$apb_side ni {west east}} {
+  puts "check: ERROR FLOORPLAN_CHECK_APB_SIDE is '$apb_side', not west or east"
+  exit 1
+}
+
+# Set the shared targets
 set utilization_tolerance 1.0
-set corridor_width 200.0
 set least_channel 60.0
-set least_free_east 650.0
+set entry_reach 30.0
 set chain_spread 0.02
 set top_layer met4
 
@@ -339,6 +366,7 @@ set entry_x1 1e9
 set entry_x2 -1e9
 set exit_x1 1e9
 set exit_x2 -1e9
+set entry_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -346,6 +374,7 @@ foreach bterm [$block getBTerms] {
   }
   set x [pin_x $bterm]
   if {[string match thru_in_* $name]} {
+    lappend entry_pins $bterm
     set entry_x1 [expr {min($entry_x1, $x)}]
     set entry_x2 [expr {max($entry_x2, $x)}]
   }
@@ -354,6 +383,18 @@ foreach bterm [$block getBTerms] {
     set exit_x2 [expr {max($exit_x2, $x)}]
   }
 }
+
+# Bound the APB and scan pins
+# The base keeps them west of the through-bus entry. East of the corridor
+# they must clear U3, the east end of the south row.
+if {$apb_side eq "west"} {
+  set apb_x1 -1e9
+  set apb_x2 $entry_x1
+} else {
+  set apb_x1 [expr {[info exists macro(U3)] ? [lindex [box_um [$macro(U3) getBBox]] 2] : 1e9}]
+  set apb_x2 1e9
+}
+
 set wrong {}
 set layers {}
 foreach bterm [$block getBTerms] {
@@ -374,7 +415,7 @@ foreach bterm [$block getBTerms] {
     thru_in_*  { set good [expr {$side eq "south" && $x > $corridor_x1 && $x < $corridor_x2}] }
     thru_out_* { set good [expr {$side eq "north" && $x > $corridor_x1 && $x < $corridor_x2}] }
     clk - rst_n { set good [expr {$side eq "south" && $x < $entry_x1 && $x > $entry_x1 - 30.0}] }
-    default    { set good [expr {$side eq "south" && $x < $entry_x1}] }
+    default    { set good [expr {$side eq "south" && $x > $apb_x1 && $x < $apb_x2}] }
   }
   if {!$good} {
     lappend wrong "$name ($side)"
@@ -385,6 +426,45 @@ set entry_middle [expr {($entry_x1 + $entry_x2) / 2.0}]
 set exit_middle [expr {($exit_x1 + $exit_x2) / 2.0}]
 report [expr {abs($entry_middle - $centre) < 10.0 && abs($exit_middle - $centre) < 10.0}] "through-bus pins" \
   "entry centred at [format %.1f $entry_middle] um and exit at [format %.1f $exit_middle] um, core centre [format %.1f $centre]"
+
+# Check that clk and rst_n stand beside the entry
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set beside 1
+set placements {}
+foreach name {clk rst_n} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength $entry_pins] == 0} {
+    set beside 0
+    lappend placements "$name unplaced"
+    continue
+  }
+  lassign [pin_centre $bterm] x y
+  set distance 1e9
+  foreach entry $entry_pins {
+    lassign [pin_centre $entry] entry_x entry_y
+    set gap [expr {hypot($entry_x - $x, $entry_y - $y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $entry
+    }
+  }
+  set side [pin_side $bterm]
+  set entry_side [pin_side $nearest]
+  if {$distance > $entry_reach || $side ne $entry_side} {
+    set beside 0
+  }
+  if {$side eq $entry_side} {
+    lappend placements "$name [format %.1f $distance] um from [$nearest getName] on the $side edge"
+  } else {
+    lappend placements "$name on the $side edge, [format %.1f $distance] um from [$nearest getName] on the $entry_side edge"
+  }
+}
+report $beside "clock and reset pins" "[join $placements {, }], at most $entry_reach um"
 
 # Check the layers
 set allowed {met1 met2 met3 met4}
@@ -487,12 +567,21 @@ proc clock_root {net} {
   return $root
 }
 
+# Count the scan flops
+# Spare flops of the scan family stay off the chains until a metal fix
+# joins one, so they are counted apart.
 set scan_flops 0
+set spare_scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [regexp {__se?df} [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_c* [$inst getName]]} {
+      incr spare_scan_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "check: $spare_scan_flops spare scan flops left off the chains"
 set chained 0
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
