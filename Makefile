@@ -27,7 +27,7 @@ SHELL := bash
         check-views check-views-case check-eco-views sram-slew sram-slew-case \
         check-eco-sdc check-eco-sdc-case check-eco-frozen check-eco-frozen-case \
         eco-port-slack check-clock-tree check-clock-tree-case check-handoff-sdc check-handoff-sdc-case \
-        signoff ci clean grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
+        signoff ci clean compact compact-checks compact-port-slack compact-early grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
         check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
         metal-rtl metal-synth metal metal-layout check-metal-views check-metal-clock-tree scan-shift-metal reset-x-metal \
         sram-slew-metal metal-port-slack alerts-sim-metal metal-image FORCE
@@ -87,11 +87,21 @@ synth: $(NETLIST)
 $(KEYS)/synth.key: $(SDC) FORCE
 	$(call update_key,design.json $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk,$(SYNTH_READS))
 
+# A derivative lays out the base's netlist, whose synthesis folder it copies
+# whole when NETLIST_FROM names that netlist.
+ifeq ($(NETLIST_FROM),)
 $(NETLIST): $(KEYS)/synth.key
 	@echo "synth: $(TOP)"
 	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	@$(call SYNTH,$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@cat $(BUILD)/synth/results.rpt
+else
+$(NETLIST): $(NETLIST_FROM)
+	@echo "synth: $(NETLIST) copied from $(NETLIST_FROM)"
+	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	@cp -r $(dir $(NETLIST_FROM)). $(BUILD)/synth/
+	@cmp $(NETLIST_FROM) $(NETLIST)
+endif
 
 # Cell counts over the compressor sizes, for choosing TAPS
 TAPS_SWEEP := 48 56 64 72 80
@@ -122,7 +132,7 @@ endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/pin_order.tcl $(PIN_ORDER) $(wildcard flow/pdn.tcl flow/scan.tcl),$(NETLIST),$(FLOORPLAN_READS)))
 $(eval $(call stage,2_place,flow/place.tcl flow/spares.tcl flow/pin_order.tcl $(PIN_ORDER) $(ECO_PIN_ORDER) $(wildcard flow/scan.tcl),$(BUILD)/1_floorplan.odb,$(PLACE_READS)))
-$(eval $(call stage,3_cts,flow/cts.tcl flow/shift_mode.tcl $(SHIFT_SDC),$(BUILD)/2_place.odb,$(CTS_READS)))
+$(eval $(call stage,3_cts,flow/cts.tcl flow/shift_mode.tcl $(SHIFT_SDC) $(TRIAL_HOOK),$(BUILD)/2_place.odb,$(CTS_READS)))
 $(eval $(call stage,4_route,flow/route.tcl flow/shift_mode.tcl $(SHIFT_SDC),$(BUILD)/3_cts.odb,$(ROUTE_READS)))
 $(eval $(call stage,6_final,flow/finish.tcl,$(BUILD)/4_route.odb,$(FINISH_READS)))
 
@@ -163,6 +173,33 @@ grade90-checks:
 
 # Sign-off writes to build/signoff unless SIGNOFF_DIR names another folder
 SIGNOFF_OUT := $(if $(SIGNOFF_DIR),--out $(SIGNOFF_DIR))
+
+# Compact derivative
+# It lays out the base's netlist with its own outline, pin order and spare
+# flop in a build folder of its own, up to the stage that COMPACT_TARGET
+# names.
+include compact/compact.mk
+COMPACT_TARGET ?= place
+
+compact: $(NETLIST)
+	$(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) $(COMPACT_TARGET)
+
+# The base's own checks on the compact's final layout, as make signoff runs
+# them on the base, then the compact's own, after its sign-off has written
+# the parasitics to COMPACT_SIGNOFF.
+# Every check runs, and the failures are listed at the end.
+compact-checks:
+	@failed=""; \
+	for step in $(BASE_CHECKS); do \
+	  echo "compact-checks: $$step"; \
+	  $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) CHECK_STAGE=6_final $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(COMPACT_CHECKS); do \
+	  echo "compact-checks: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-checks: every check passed"
 
 # Constraints and taps on the placed design
 early: $(BUILD)/2_place.def
@@ -338,7 +375,7 @@ views: $(VIEWS)
 views_insertion = $$(sed -n 's/^views: mean \(p\?clk\) arrival at the registers \([0-9.]*\) ns$$/--insertion \1=\2/p' $(1)/views_slow.log)
 view_tables = --paths slow=$(1)/view_paths_slow.csv --paths fast=$(1)/view_paths_fast.csv
 VIEWS_PERIOD ?=
-VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order flow/pin_order.txt $(call views_insertion,$(LOGS)) \
+VIEWS_CHECK = scripts/check_views.py --views $(BUILD)/views --pin-order $(PIN_ORDER) $(call views_insertion,$(LOGS)) \
   $(call view_tables,$(CHECKS)) $(addprefix --period ,$(VIEWS_PERIOD))
 VIEWS_CASES := tests/cases/views_pin_moved.rule tests/cases/views_arc_missing.rule tests/cases/views_underated.rule
 
@@ -587,9 +624,10 @@ record-fingerprints:
 	cp $(BUILD)/fingerprint.txt runs/fingerprints/base.txt
 	cp $(ECO_BUILD)/fingerprint.txt runs/fingerprints/eco.txt
 	cp $(GRADE90_BUILD)/fingerprint.txt runs/fingerprints/grade90.txt
+	cp $(COMPACT_BUILD)/fingerprint.txt runs/fingerprints/compact.txt
 
-# Whole sign-off of the base, ECO and metal-only revisions and the 90 MHz
-# grade, with the own checks of each and the hand-off
+# Whole sign-off of the base, ECO and metal-only revisions, the 90 MHz grade
+# and the compact derivative, with the own checks of each and the hand-off
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
@@ -623,10 +661,14 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	$(MAKE) --no-print-directory grade90 GRADE90_TARGET="$(GRADE90_SDC) gds views pins" || failed="$$failed grade90-layout"; \
 	$(SIGNOFF) --record --out $(SIGNOFF_GRADE90) $(GRADE90_CONFIG) || failed="$$failed grade90-signoff"; \
 	$(MAKE) --no-print-directory grade90-checks GRADE90_SIGNOFF=$(SIGNOFF_GRADE90) || failed="$$failed grade90-checks"; \
-	echo "signoff: hand-off of the three revisions and the grade"; \
+	echo "signoff: compact derivative"; \
+	$(MAKE) --no-print-directory compact COMPACT_TARGET="gds views pins" || failed="$$failed compact-layout"; \
+	$(SIGNOFF) --record --out $(COMPACT_SIGNOFF) $(COMPACT_CONFIG) || failed="$$failed compact-signoff"; \
+	$(MAKE) --no-print-directory compact-checks || failed="$$failed compact-checks"; \
+	echo "signoff: hand-off of the three revisions, the grade and the compact"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the three revisions, the 90 MHz grade, their hand-off and every own check passed"
+	echo "signoff: the three revisions, the 90 MHz grade, the compact derivative, their hand-off and every own check passed"
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
@@ -678,7 +720,7 @@ $(eval $(call handoff_sdc,base,$(BUILD),$(SDC),REVISION))
 $(eval $(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_SDC),ECO_REVISION))
 $(eval $(call handoff_sdc,metal,$(METAL_BUILD),$(ECO_SDC),METAL_REVISION))
 
-# Hand-off views of both revisions and the 90 MHz grade
+# Hand-off views of the revisions, the 90 MHz grade and the compact
 # Each revision's folder holds its GDS, LEF, Liberty at both corners, netlist,
 # SPEF at both corners, the resolved SDC of each mode and corner, the pin order,
 # the pin table and the spare cells. The ECO's touched-cell list is reconciled
@@ -687,13 +729,16 @@ HANDOFF := build/handoff
 
 handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco metal-layout $(HANDOFF_SDCS)
 	@$(MAKE) --no-print-directory grade90 GRADE90_TARGET="gds views pins $(GRADE90_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/metal $(HANDOFF)/grade90
-	@for revision in base eco metal grade90; do \
+	@$(MAKE) --no-print-directory compact COMPACT_TARGET="gds views pins $(COMPACT_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/metal $(HANDOFF)/grade90 $(HANDOFF)/compact
+	@for revision in base eco metal grade90 compact; do \
+	  flop=$(SPARE_FLOP); \
 	  case $$revision in \
 	    base) from=$(BUILD); order=flow/pin_order.txt ;; \
 	    eco) from=$(ECO_BUILD); order=eco/pin_order.txt ;; \
 	    metal) from=$(METAL_BUILD); order=eco/pin_order.txt ;; \
 	    grade90) from=$(GRADE90_BUILD); order=flow/pin_order.txt ;; \
+	    compact) from=$(COMPACT_BUILD); order=compact/pin_order.txt; flop=$(COMPACT_SPARE_FLOP) ;; \
 	  esac; \
 	  to=$(HANDOFF)/$$revision; \
 	  cp $$from/6_final.gds $$to/$(DESIGN).gds; \
@@ -710,7 +755,7 @@ handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco metal-layout $(HANDOFF_S
 	    cp $(METAL_BUILD)/spares_used.csv $$to/spare_cells.csv; \
 	    echo "handoff: $$revision in $$to, $$(grep -c ',used,' $$to/spare_cells.csv) spare cells used, $$(grep -c ',left,' $$to/spare_cells.csv) left"; \
 	  else \
-	    SPARES_DB=$$from/6_final.odb SPARES_LIST=$$to/spare_cells.csv $(SPARES_CHECK) > $(HANDOFF)/spares_$$revision.log 2>&1 || { tail -20 $(HANDOFF)/spares_$$revision.log; exit 1; }; \
+	    SPARE_FLOP=$$flop SPARES_DB=$$from/6_final.odb SPARES_LIST=$$to/spare_cells.csv $(SPARES_CHECK) > $(HANDOFF)/spares_$$revision.log 2>&1 || { tail -20 $(HANDOFF)/spares_$$revision.log; exit 1; }; \
 	    echo "handoff: $$revision in $$to, $$(($$(wc -l < $$to/spare_cells.csv) - 1)) spare cells listed"; \
 	  fi; \
 	done
@@ -762,7 +807,17 @@ function:
 
 # Continuous integration, every step run and the failures listed at the end
 CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
-            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim
+            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim compact-early
+
+# The compact's floorplan check, its failing case and its early sign-off on
+# its placement
+compact-early: $(NETLIST)
+	@failed=""; \
+	for step in check-floorplan check-floorplan-case early; do \
+	  echo "compact-early: $$step"; \
+	  $(MAKE) --no-print-directory $(COMPACT_SETTINGS) $(COMPACT_CHECK_SETTINGS) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-early: failed:$$failed"; exit 1; fi
 
 ci: tools
 	@failed=""; \

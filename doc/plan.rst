@@ -771,3 +771,106 @@ fill, the outline, the pins, li1 and the layers below it as they are. The
 spares used, the nets rerouted and the mask layers that change are in
 ``runs/metal.rst``.
 
+
+Compact derivative
+------------------
+
+The compact derivative is the base revision in a smaller outline, for
+chips that carry two instances of the block. It lays out the base's
+synthesized netlist with the same eight macros, ports, pin sides, clocks,
+modes, SDC files, port budgets (the base's, with the exit pins centred) and
+spare plan, at 60% utilization in place of 46%. No ECO revision and no speed
+grade of it are built. Its limits are the base's with the outline replaced
+by a die area of at most 4,110,000 um2, and its settings stand in
+``compact/compact.mk``, so that it runs the base's flow scripts.
+
+Outline. Utilization is measured as for the base: standard cells at their
+scan size, taps and macros over the core. At 60%, with taps at 1.6% of the
+free core, the base's netlist needs a core of 3,972,245 um2. The north row
+sets the width: D3 (479.78 um), a pin channel of 60 um and U0 (683.1 um)
+must fit west of the corridor, whose half is 85 um, so the core is at least
+2 x 1,307.88 = 2,615.76 um wide, 2,616.14 um on the site grid. The height
+follows from the area, 1,517.76 um (558 rows), a ratio of 1.72:1. The die
+adds the base's margins of 11.04 and 10.88 um a side: 2,638.22 by
+1,539.52 um, 4,061,600 um2, 23.8% smaller than the base's 5,332,778 um2.
+With its 24,000 taps the floorplan measures 59.98%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - north
+     - D3 (MY), a 60 um channel, U0 (R0), through-bus exit corridor, U1 (MY),
+       540 um of rows to the east edge
+   * - middle band
+     - D1 (R0), compressor region, corridor, U4 (R0) 120 um from the east
+       edge
+   * - south
+     - D2 (R180), a 60 um channel, U2 (MX), through-bus entry corridor with
+       ``clk`` and ``rst_n``, U3 (R180), the APB and scan pins on the rows
+       east of U3
+
+Macros. The macros keep the base's rows and orientations, so every pin edge
+in use faces the middle band or a channel. The rows stand flush with the
+core's north and south edges, and the middle band between them is
+684.7 um high. D1 and U4 stand 120 um in from the west and east edges, as in
+the base, for the ADC capture flops and the output queue.
+
+Pin channels. The channels between D3 and U0 and between D2 and U2 take
+the port-0 side edges of both macros, which carry 9 pins on the 1 kbyte
+macro (``addr0[7:1]``, ``csb0``, ``web0``) and 10 on the 2 kbyte one. The
+rest of the port-0 pins (72 to 74 a macro) stand on the data edges that
+face the middle band. Nineteen pins need a few um of tracks, so the
+channel is sized by the input buffers that the tree stage puts at the pins
+and by the 15 um halos, and the plan's 60 um holds. The measured channel is
+60.26 um.
+
+Corridor. The corridor is 170 um wide at the centre. Each through-bus stage
+is 129 flops, set in rows at a pitch of the flop and four sites, which fits
+eight rows in 170 um against seven in the base's 200. The bus's 129 wires
+cross the die on met2 and met4, which take 59 um and 118 um of tracks at
+their 0.46 and 0.92 um pitches, and the entry and exit pins take 150 um of
+each edge at a 1.16 um spacing. The corridor is a placement region of the
+bus's own, as in the base.
+
+Compressor region. The compressor's 9,889 cells (113,609 um2) are kept
+between D1's east channel and the corridor, 20 um clear of it, at half
+density: 543 by 419 um, against 711 by 324 um in the base.
+
+Pin groups. The groups keep their edges and layers. The ADC bus and the
+phase stream stay centred on the middle band (west 669.76 to 869.76 um,
+east 649.76 to 889.76 um). The through-bus entry and exit take 1,244.28 to
+1,394.28 um of the south and north edges, centred on the die, and ``rst_n``
+and ``clk`` stand just west of the entry (1,234.28 to 1,244.28 um). The APB
+and scan pins move from the channel between D2 and U2, which is now 60 um
+wide, to the south edge east of U3 (2,110.00 to 2,307.52 um). ``clk`` stays
+at the centre: from the south-east its longest branch to the ADC capture
+flops would grow by 0.3 to 0.5 mm. The pin order is ``compact/pin_order.txt``.
+
+Power grid. The grid, straps, feed points and drop rule are the base's on
+the smaller outline. The feed points of the chip's met5 straps are written
+by the compact's floorplan, as for the base.
+
+Clock tree. The tree stage builds six trial trees (leaf spans of 60, 50
+and 40 um, each with an open leaf size and with at most six sinks a leaf),
+times each at the slow corner, takes it back and keeps the shortest. The
+stage stops above 3.2 ns, since sign-off's extraction read the first
+compact tree 0.21 ns later than the stage's estimate, against the 3.5 ns
+limit. The cause is in ``runs/spares.rst`` and the runs in
+``runs/compact.rst``.
+
+Spare cells. The spare plan is the base's: the same mix, every logic cell
+outside the corridor within 200 um of a complete cluster, tied inputs and a
+fingerprint of the base layers. The count is the cover's alone, 36
+clusters of 13 cells (468 cells), with no clusters added toward a target.
+The two flops of a cluster are ``sdfrtp_1``, the reset flop of the scan
+family, with ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` on the
+cluster's tie. A fix that builds a register from one joins it to a chain
+by metal alone: it takes ``SCE`` to ``scan_en``, ``SCD`` to the ``Q`` of
+the flop before it in a chain of the same clock, and the ``SCD`` of the
+flop that followed to its own ``Q``, so the chain grows by one flop. The
+scan shift check then finds the flop on the chain and shifts the chain at
+its new length. It counts spare scan flops that no chain holds apart, so
+the check passes either way, and a fix must also check that its chain
+still ends on a flop with a reset and not on a synchronizer's first stage.

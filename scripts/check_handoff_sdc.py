@@ -13,8 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "polaris_das"
-# The 90 MHz grade keeps the base revision's budgets in ns
-REVISIONS = {"base": "Base revision", "eco": "ECO revision", "grade90": "Base revision"}
+# The 90 MHz grade and the compact derivative keep the base revision's budgets in ns
+REVISIONS = {"base": "Base revision", "eco": "ECO revision", "grade90": "Base revision", "compact": "Base revision"}
 MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 SPECIFICATION = ROOT / "doc" / "plan.rst"

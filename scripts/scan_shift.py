@@ -17,7 +17,8 @@ BENCH_TOP = "scan_shift_tb"
 BENCH = "tb/scan_shift_tb.sv"
 
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df\w+$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
+SPARE = re.compile(r"^spare_c\d+_")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)$")
 PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+\s)|[^()]*?)\s*\)")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
@@ -171,16 +172,22 @@ def main():
     stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(netlist_path.stat().st_mtime))
     print(f"scan-shift: reading {netlist_path} ({stamp})", flush=True)
     netlist = Netlist(netlist_path)
-    scan_flops = sum(1 for cell, *_ in netlist.cells.values() if SCAN_FLOP.match(cell))
+    all_scan = {name for name, (cell, *_) in netlist.cells.items() if SCAN_FLOP.match(cell)}
     chains = []
     for number in range(CHAINS):
         flops = netlist.chain(number)
         chains.append(flops)
         print(f"scan-shift: chain {number}: {len(flops)} flops, {flops[0]} to {flops[-1]}", flush=True)
     stitched = sum(len(flops) for flops in chains)
-    print(f"scan-shift: {stitched} of {scan_flops} scan flops on the chains "
-          f"({time.monotonic() - started:.1f} s)", flush=True)
-    if stitched != scan_flops or len({flop for flops in chains for flop in flops}) != stitched:
+    on_chains = {flop for flops in chains for flop in flops}
+
+    # Spare flops of the scan family stay off the chains until a metal fix
+    # joins one, which then counts like any other.
+    idle_spares = {name for name in all_scan - on_chains if SPARE.match(name)}
+    scan_flops = len(all_scan) - len(idle_spares)
+    print(f"scan-shift: {stitched} of {scan_flops} scan flops on the chains, "
+          f"{len(idle_spares)} spare scan flops off them ({time.monotonic() - started:.1f} s)", flush=True)
+    if stitched != scan_flops or len(on_chains) != stitched:
         fail("the chains do not hold every scan flop exactly once")
 
     # Break one link for the failing case
