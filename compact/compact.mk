@@ -24,12 +24,16 @@ COMPACT_CTS_TRIALS ?= 60 open 60 6 50 open 50 6 40 open 40 6
 COMPACT_CTS_STOP ?= 3.2
 COMPACT_SRAM_RECHECK ?= 1
 
+# Routing: slew and load repaired again after the hold repair
+COMPACT_ROUTE_REPAIR ?= 1
+
 COMPACT_SETTINGS = BUILD=$(COMPACT_BUILD) CONFIG=$(COMPACT_CONFIG) LIMITS=signoff/$(DESIGN)_compact.limits.toml \
                    REVISION='compact derivative' NETLIST_FROM=$(BUILD)/synth/$(DESIGN).v \
                    CORE_SIZE='$(COMPACT_CORE_SIZE)' CORE_UTILIZATION=$(COMPACT_UTILIZATION) CORRIDOR_WIDTH=$(COMPACT_CORRIDOR) \
                    PIN_ORDER=compact/pin_order.txt ECO_PIN_ORDER= CHECKS=$(COMPACT_BUILD)/checks \
                    SPARE_FLOP=$(COMPACT_SPARE_FLOP) SPARE_TARGET=$(COMPACT_SPARE_TARGET) \
-                   CTS_TRIALS='$(COMPACT_CTS_TRIALS)' CTS_INSERTION_STOP=$(COMPACT_CTS_STOP) CTS_SRAM_RECHECK=$(COMPACT_SRAM_RECHECK)
+                   CTS_TRIALS='$(COMPACT_CTS_TRIALS)' CTS_INSERTION_STOP=$(COMPACT_CTS_STOP) CTS_SRAM_RECHECK=$(COMPACT_SRAM_RECHECK) \
+                   ROUTE_REPAIR_AFTER_HOLD=$(COMPACT_ROUTE_REPAIR)
 
 # Settings that only the checks read
 # The APB and scan pins stand east of U3, and the rows east of U1 are what

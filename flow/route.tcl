@@ -65,6 +65,13 @@ if {$::env(ROUTE_SKIP_LAST_GASP)} {
 }
 repair_timing -setup {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew and load again after the hold repair where asked
+# In the compact a clkbuf_1 hold buffer came to drive 533 um of wire, 1.9 ns
+# of slew at sign-off, so ROUTE_REPAIR_AFTER_HOLD set repairs once more.
+if {$::env(ROUTE_REPAIR_AFTER_HOLD)} {
+  repair_design_with_scan_free -slew_margin 10 -cap_margin 10
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repair.rpt
 
