@@ -27,6 +27,20 @@ polaris_das_90mhz,setup_slack_ns,1.01099
 polaris_das_90mhz,synth_cells,26660
 polaris_das_90mhz,timed_endpoints,37556
 polaris_das_90mhz,wire_length_um,2.12588e+06
+polaris_das_compact,bench_cycles_per_channel,32
+polaris_das_compact,cell_area_um2,409923
+polaris_das_compact,core_area_um2,3.97049e+06
+polaris_das_compact,die_area_um2,4.06159e+06
+polaris_das_compact,excepted_endpoints,2996
+polaris_das_compact,exceptions,16
+polaris_das_compact,hold_slack_ns,0.101322
+polaris_das_compact,max_delays_ns,89.333
+polaris_das_compact,period_ns,13.333
+polaris_das_compact,power_mw,130.25
+polaris_das_compact,setup_slack_ns,0.68465
+polaris_das_compact,synth_cells,23965
+polaris_das_compact,timed_endpoints,37556
+polaris_das_compact,wire_length_um,2.21283e+06
 polaris_das_eco,bench_cycles_per_channel,32
 polaris_das_eco,cell_area_um2,410825
 polaris_das_eco,core_area_um2,5.22871e+06
