@@ -537,6 +537,122 @@ The plan's review raised R11, R12, R13 and R15 against it.
        renamed flops under ``except`` with the reason.
      - ``make check-metal-clock-tree``, the sign-off's ``frozen``
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative, the base's netlist at 60%
+utilization in a 4.06 mm2 die, traces the rise of the base's ``clk``
+insertion delay in release 1.3, and settles four items of release 1.4. The
+plan's review raised R16 and R17 against the compact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R16
+     - With ``clk`` moved to the south edge east of U3, the longest branch
+       to the ADC capture flops would grow by 0.3 to 0.5 mm, 0.08 to
+       0.27 ns, where the base had 78 ps of the limit left.
+     - serious
+     - ``clk`` and ``rst_n`` stay beside the entry pins at the centre, and
+       only the APB and scan pins move east. The first tree run of the
+       compact was judged at the tree stage (3.398 ns, run C1) and after
+       sign-off (3.729 ns, failed), which led to the trial trees and the
+       stage's stop at 3.2 ns.
+     - the compact's ``check-floorplan`` (clock and reset pins 3.2 and
+       8.3 um from the entry), the tree stage's stop,
+       ``check-clock-tree-final`` in ``compact-checks``
+   * - R17
+     - The base's locked outline and the floorplan check's targets (46%, a
+       200 um corridor, APB and scan west of the entry) would fail the
+       compact.
+     - high
+     - The compact has its own locked limits (a die area of at most
+       4,110,000 um2), and the floorplan check takes its utilization, free
+       east stretch and APB side from the settings, with no default.
+     - the compact sign-off's ``goals`` (4,061,592 um2), ``make
+       compact-early`` in CI (floorplan check, its failing case and the
+       early sign-off)
+   * - C29
+     - The tree builder draws a different tree for a small change of the
+       placement, so release 1.3's clusters took the base from 2.899 to
+       3.422 ns with no setting changed.
+     - medium
+     - The tree stage builds the trees that ``CTS_TRIALS`` names, keeps the
+       shortest, and stops above ``CTS_INSERTION_STOP``. The released
+       layouts keep one tree, since their base layers are fingerprinted.
+     - runs R12, R13 and R13x in ``runs/spares.rst``; the base and grade
+       fingerprints after the change
+   * - C30
+     - The compact's first tree read 3.398 ns at the tree stage but
+       3.729 ns on the sign-off's parasitics, 0.21 ns above the stage's
+       own estimate.
+     - high
+     - Six trial trees; the one kept (60 um leaves of at most 6 sinks) has
+       10 to 12 levels and read 2.932 ns at sign-off (run C2).
+     - ``check-clock-tree-final`` in ``compact-checks``
+   * - C31
+     - The tree stage's setup repair shielded two SRAM data inputs behind
+       ``clkbuf_1`` cells, 0.288 and 0.296 ns of slew against the 0.2 ns
+       bound.
+     - medium
+     - The compact checks the SRAM inputs again after that repair, as the
+       90 MHz grade does.
+     - ``sram-slew`` in ``compact-checks`` (run C2 failed, run C3 passed)
+   * - C32
+     - The scan shift check stopped at a ``bufbuf_8`` on chain 1's input,
+       and would have counted the compact's idle spare scan flops as
+       missing from the chains.
+     - medium
+     - The check follows ``bufbuf`` cells and counts spare scan flops that
+       no chain holds apart. The floorplan check's chain coverage does the
+       same.
+     - ``scan-shift`` in ``compact-checks`` (run C2 failed, run C3 passed)
+   * - C33
+     - The spare flops were no scan flops, so a register built from them
+       was not tested by scan.
+     - medium
+     - The compact's spare flops are ``sdfrtp_1`` with ``SCD`` and ``SCE``
+       tied, and the specification says how a metal fix joins one to a
+       chain (*Compact derivative*).
+     - ``make check-spares`` on the compact (72 ``sdfrtp_1``)
+   * - C34
+     - The ``ALERTS`` bench found the drop edge with a queue of exactly
+       eight places and the output register, where the interface says at
+       least eight.
+     - medium
+     - The interface gives the lower bound once and how to measure the
+       places at the ports. The bench measures them and sizes its pulse
+       from that.
+     - ``make alerts-sim``; a copy with a 16-place queue fails the old bench
+       and passes the new one
+   * - C35
+     - A drop in the two ``clk`` cycles after ``presetn`` ends was not
+       tested.
+     - medium
+     - The latency run drops a result at the last edge with ``presetn``
+       low and the first edge after it (not recorded) and at the second
+       edge (recorded).
+     - ``make alerts-sim`` and ``alerts-sim-metal``; copies with the
+       toggle released one edge early or late each fail one case
+   * - C36
+     - The metal-only configuration called its start the ECO revision "as
+       taped out", and its run record said the logic was mapped by hand.
+     - low
+     - The start is release 1.3's ECO revision as rebuilt by make, and the
+       mapping is the patch table in ``metal/1_patch.tcl``.
+     - reading
+   * - C37
+     - The hand-off SDC check read the base, ECO and grade folders only.
+     - low
+     - It reads the compact's SDCs against the base revision's budgets too.
+     - ``check-handoff-sdc`` in ``make handoff``
+
 Mutation survivors
 ------------------
 

@@ -12,6 +12,8 @@ top-level revision that moves the trace buffer controller, which still
 awaits its owner's approval, so you take the one that matches your top
 level. A metal-only revision of the ECO revision adds the ``ALERTS``
 register on new metal masks alone (see *Metal-only revision*).
+A compact derivative of the base revision has the same function, ports and
+budgets in a smaller outline (see *Compact derivative*).
 
 Revisions
 ---------
@@ -126,6 +128,58 @@ the grade's own views and not from the base's:
 The figures of the grade come from run 8a (commit aaa2d07). The pin table of the grade
 (``pin_table.csv``) gives each pin's place, which follows the same pin
 order as the base revision.
+
+Compact derivative
+------------------
+
+The compact derivative is the base revision in an outline 23.8% smaller,
+for chips where two instances make area count twice. Its netlist, ports,
+port budgets, SDCs, macros and centred through-bus exit are the base
+revision's, and it is built at 60% utilization (*Compact derivative* in
+:doc:`plan`). Its hand-off folder is ``build/handoff/compact``, with the
+same files as the base's, a LEF with the new outline and its own pin order
+and pin table. Take its views and SDCs in place of the base's, since its
+tree and wires differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Compact derivative
+   * - die
+     - 3,002.42 by 1,776.16 um, 5,332,778 um2
+     - 2,638.22 by 1,539.52 um, 4,061,592 um2
+   * - ADC bus (west edge, met3)
+     - 788.08 to 988.08 um
+     - 669.76 to 869.76 um
+   * - phase stream (east edge, met3)
+     - 768.08 to 1,008.08 um
+     - 649.76 to 889.76 um
+   * - APB and scan (south edge, met2)
+     - 505.82 to 703.34 um, between D2 and U2
+     - 2,110.00 to 2,307.52 um, east of U3
+   * - ``rst_n`` and ``clk`` (south edge, met2)
+     - 1,401.44 to 1,411.44 um
+     - 1,234.28 to 1,244.28 um
+   * - through-bus entry and exit (south and north edges, met2)
+     - 1,411.44 to 1,591.44 um
+     - 1,244.28 to 1,394.28 um
+   * - mean ``clk`` arrival at the registers at ss, undriven pin (views)
+     - 3.07 ns
+     - 2.59 ns
+   * - mean ``pclk`` arrival at the registers at ss, undriven pin (views)
+     - 2.27 ns
+     - 2.29 ns
+   * - spare flops
+     - ``dfrtp_1``, in no chain
+     - ``sdfrtp_1`` with the scan inputs tied, in no chain until a fix
+       joins one
+
+Pin positions are in die coordinates, and ``pin_table.csv`` gives each
+pin. The APB and scan pins stand east of the corridor, so route the APB
+and tester wires to the south-east. ``clk`` stays at the centre beside the
+through-bus entry. The figures come from run C4 of ``runs/compact.rst``.
 
 Views
 -----

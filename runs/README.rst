@@ -502,3 +502,10 @@ Records
   E3).
 * ``grade90.rst``: the 90 MHz grade, from the released layout timed at
   11.111 ns to its sign-off (runs G0 to G4), with its own table of runs.
+* ``spares.rst`` (last section): the rise of the base's ``clk`` insertion
+  delay in release 1.3, traced on rebuilds of releases 1.2 and 1.3 (runs
+  R12, R13 and R13x).
+* ``compact.rst``: the compact derivative from its first floorplan to its
+  sign-off (runs C1 to C4), with its area and power against the base's.
+  ``compact_route.png`` shows run C4's layout and ``spares_compact.svg``
+  its spare clusters.

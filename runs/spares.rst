@@ -126,3 +126,154 @@ limit. ``spare_cells.csv``
 gives each spare flop's nearest ``clk`` and ``pclk`` leaf driver; the
 farthest spare flop is 1,152 um from a ``clk`` leaf and 2,623 um from a
 ``pclk`` leaf along x and y, both in the north-east corner.
+
+Rise of the insertion delay in release 1.3 (runs R12 and R13)
+-------------------------------------------------------------
+
+Release 1.3 took the base's ``clk`` insertion delay at ss in sign-off from
+2.899 ns (release 1.2) to 3.422 ns, and its setup slack from +0.891 ns to
++0.701 ns. Both releases were rebuilt one after the other in scratch build
+folders up to the routed stage: R12 is commit aaa2d07 at 8 threads, as run
+8a built release 1.2, and R13 is commit f72a8fd, whose stages run at the 8
+threads that the flow settings pin. Every stage log of both reads 8
+threads. The netlists (23,973 cells) and the floorplans are identical, and
+the tree stage runs with the same settings in both (``-max_skew 0.3``,
+``-max_slew 0.18``, leaf spans of at most 60 um, a ``clkbuf_16`` root and
+``clkinv_4/8/16``). The trees were read with ``scripts/tree_compare.tcl``
+and the insertion delay with ``make check-clock-tree`` at ss over all
+7,478 sinks. R13x names the test runs, each a tree stage on a copy of a
+build folder.
+
+Cause. The tree builder gives a different tree for a small change of the
+placement, and the spare clusters were such a change. R12 and R13 differ
+only around the clusters: legalization moved 222 cells (84 of them flops)
+by at most 13.7 um, and all but one of them stand within 20 um of a
+cluster. On that placement the builder filled its leaves to 9 to 12 sinks
+over about 54 um, against 5 to 6 over 37 to 41 um, needed 783 leaf buffers
+against 1,208, and then padded the branches to balance the slower leaves.
+The tree grew from 9 to 11 levels to 14 to 18. On R13's longest branch a
+chain of six single-fanout inverters (levels 3 to 8, near x = 1,034 to
+1,087 um, y = 755 to 768 um) adds 0.675 ns to every branch below it, and
+the three clock gates moved from level 6 to levels 9 and 11.
+
+.. code-block:: text
+
+   tree: R13 3     clkbuf_2_1_0_clk    clkinv_4     1033.85    757.52    1      7.5    0.946
+   tree: R13 4     clkbuf_3_1_0_clk    clkinv_4     1035.23    760.24    1      4.1    1.019
+   tree: R13 5     clkbuf_4_1_0_clk    clkinv_4     1034.77    765.68    1      5.9    1.105
+   tree: R13 6     clkbuf_5_2_0_clk    clkinv_4     1048.11    754.80    1     24.2    1.193
+   tree: R13 7     clkbuf_6_2_0_clk    clkinv_4     1075.25    754.80    1     27.1    1.354
+   tree: R13 8     clkbuf_7_2_0_clk    clkinv_16    1087.44    768.40    1     25.8    1.526
+   tree: R13 longest branch 16 cells, 3667.2 um from the port along x and y, 3.406 ns
+
+The test runs rule out the other suspects. R13's tree stage on R12's
+placement (R13x-c) wrote R12's ``3_cts.def`` byte for byte, so the scripts,
+settings and thread count are not the cause. No spare is a ``clk`` sink in
+either tree (7,478 sinks in both), and R13 with every spare cell removed
+before the tree (R13x-a) still gave 3.197 ns. The root buffer stands at the
+pin in both, and the latest sinks, the ``act_coef`` words behind the active
+clock gate, stand at the same places. Moving 20 random flops of R12's
+placement by one site, with no spares at all (R13x-n1 to n3), gave 3.244,
+3.418 and 3.013 ns, so release 1.2's 2.778 ns at the tree stage was a low
+draw, not a floor.
+
+The setup loss follows the clock. R13's worst routed path
+(``product_ii[4][0]`` to ``acc_re[4][17]``) has +0.689 ns, and the same path
+in R12 +0.948 ns. Of the 0.259 ns, 0.175 ns is the wider gap between the
+launch and capture clocks, 0.029 ns the smaller common-path credit of the
+deeper tree and 0.061 ns a smaller launch flop (``sdfxtp_1`` for
+``sdfxtp_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R12
+     - R13
+     - R13x-trials
+   * - insertion, skew at ss, tree stage
+     - 2.778, 0.206 ns
+     - 3.304, 0.200 ns
+     - 3.082, 0.165 ns
+   * - insertion, skew at ss, routed (router's extraction)
+     - 2.733, 0.366 ns
+     - 3.296, 0.315 ns
+     - 3.056, 0.326 ns
+   * - insertion at ss, sign-off (as released)
+     - 2.899 ns
+     - 3.422 ns
+     - not run
+   * - tree cells, clock gates included
+     - 1,384
+     - 1,008
+     - 1,548
+   * - leaf buffers
+     - 1,208
+     - 783
+     - not read
+   * - sink depth in tree cells
+     - 9, 11
+     - 14, 16, 18
+     - 10, 12
+   * - longest branch
+     - 9 cells, 2,937 um
+     - 16 cells, 3,667 um
+     - 10 cells, 3,643 um
+   * - routed setup WNS, flow's extraction
+     - +0.948 ns on R13's worst path
+     - +0.689 ns
+     - +0.786 ns
+
+.. list-table:: Tree-stage test runs
+   :header-rows: 1
+
+   * - Run
+     - Placement and change
+     - Depth
+     - Insertion at ss
+   * - R13x-a
+     - R13, every spare cell removed before the tree
+     - 12 to 14
+     - 3.197 ns
+   * - R13x-c
+     - R12, with R13's tree stage
+     - 9 to 11
+     - 2.778 ns
+   * - R13x-n1 to n3
+     - R12, 20 flops one site east (three seeds)
+     - 14 to 16, 10 to 12, 7 to 9
+     - 3.244, 3.418, 3.013 ns
+   * - R13x-d50, d40, d34
+     - R13, leaf span 50, 40, 34 um
+     - 12 to 14, 12 to 18, 12 to 14
+     - 3.369, 3.193, 3.707 ns
+   * - R13x-s6
+     - R13, at most 6 sinks a leaf
+     - 10 to 12
+     - 3.082 ns
+   * - R13x-c6
+     - R12, at most 6 sinks a leaf
+     - 12 to 14
+     - 3.345 ns
+
+Fix. No single leaf setting is a fix, since each only draws another tree:
+a 6-sink limit helped R13 and hurt R12. The tree stage now builds trial
+trees when ``CTS_TRIALS`` names them, times each at the slow corner, takes
+it back and rebuilds the shortest, which gives the same tree again. It
+stops when the finished tree's estimate passes ``CTS_INSERTION_STOP``. On
+R13's placement six trials (spans of 60, 50 and 40 um, each with an open
+leaf size and with 6 sinks) chose 60 um with 6 sinks. The compact
+derivative carries both (``runs/compact.rst``), with its stop at 3.2 ns.
+The released layouts keep their single tree, because their base layers are
+fingerprinted, and their stop stands at the 3.5 ns limit (the base's tree
+reads 3.41 ns on the stage's own estimate).
+
+A next full-mask revision of the base can keep its spare clusters and
+placement and set ``CTS_TRIALS`` as the compact does. On R13's placement
+that tree reads 3.056 ns routed on the router's extraction against
+3.296 ns, and the routed setup WNS rises from +0.689 to +0.786 ns. The base
+steps 0.12 ns from the router's extraction to sign-off's, so sign-off
+should read about 3.2 ns; that was not run. The trial tree's hold, SRAM
+input slew and clock slew at tt were not checked on the base's placement,
+and ``pclk``, which also went deeper in R13 (10 levels against 8), was not
+followed up.
