@@ -616,4 +616,4 @@ The SRAM input check passed on G3c's routed layout at 0.172 ns. G3n to G1c
 went no further than the routed stage and through no sign-off, so no
 sign-off figure is given for them. A setup margin for the last gasp, in
 place of leaving it out, was not tried. The grade's figures with both
-settings and its spare cells are those of release 1.3 in ``README.rst``.
+settings and its spare cells are those of *Release 1.3* in the release history.
