@@ -210,3 +210,280 @@ so its own wire and load grow even though its insertion delay falls by
 gave 128.98 mW in all, less than the base, but failed the tree limit. The
 cause of the longer signal wire was not traced; the denser rows around the
 60 um channels and the corridor's detours are likely, and were not measured.
+
+Congestion and wire (run C4, read again)
+----------------------------------------
+
+Run C4's layout was rebuilt with ``make compact COMPACT_TARGET=route`` at
+commit 3a0233e. The rebuild gave C4's figures again, 3,083 tracks of
+overflow on 1,737 gcell edges, none short of tracks, and 2,213 mm of routed
+wire. The base's routed stage, already built in ``build/polaris_das``, was
+read beside it, and it gave the base's 28 tracks on 21 edges and 2,078 mm. A
+separate router session then repeated the route stage's first global route
+on each layout's ``3_cts.odb``, with the stage's padding, its layer
+adjustments (0.45, 0.35, 0.10 and 0.10) and both modes read, since the
+router weighs nets by their slack. It ended on the same totals, 3,083 tracks
+for the compact and 28 for the base. The router's report for the compact:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   met1            329473         77816           23.62%             8 /  0 / 272
+   met2            365249        116911           32.01%             0 /  4 / 2731
+   met3            345795         86528           25.02%             1 /  0 / 69
+   met4            250246         40038           16.00%             0 /  1 / 11
+   Total          1290763        321293           24.89%             9 /  5 / 3083
+
+The session's per-gcell usage adds up to these totals layer by layer, and
+``scripts/congestion_summary.py`` sorts it by region. A gcell counts where
+its centre lies, and one that straddles a macro's edge counts with the
+place beside the macro. The entry corridor runs between U2 and U3, and the
+middle band between the south and north macro rows (427.42 to 1,112.10 um
+in the compact).
+
+.. list-table:: Overflow in tracks by region and layer, global route of run C4's ``3_cts.odb``
+   :header-rows: 1
+
+   * - Region
+     - met1 (H)
+     - met2 (V)
+     - met3 (H)
+     - met4 (V)
+     - Compact (edges)
+     - Base (edges)
+   * - entry corridor, U2 to U3
+     - 2
+     - 2,722
+     - 0
+     - 10
+     - 2,734 (1,473)
+     - 9 (9)
+   * - corridor in the middle band
+     - 95
+     - 9
+     - 21
+     - 1
+     - 126 (78)
+     - 7 (4)
+   * - 50 um either side of the corridor, middle band
+     - 99
+     - 0
+     - 22
+     - 0
+     - 121 (91)
+     - 9 (5)
+   * - middle band between U3 and U4's west end
+     - 45
+     - 0
+     - 19
+     - 0
+     - 64 (62)
+     - 0
+   * - compressor region
+     - 27
+     - 0
+     - 7
+     - 0
+     - 34 (29)
+     - 3 (3)
+   * - rows east of U1 and U3
+     - 4
+     - 0
+     - 0
+     - 0
+     - 4 (4)
+     - 0
+   * - exit corridor, pin channels, the rest of the middle band
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 272
+     - 2,731
+     - 69
+     - 11
+     - 3,083 (1,737)
+     - 28 (21)
+
+``compact_congestion.png`` is the compact's map, drawn over its macros from
+the same session's gcell usage. Each gcell shows the fuller of its two
+directions, with the two layers of a direction taken together, from 100%
+of their tracks (purple) to 130% (red). The macros read 100%, because their
+blockages take every track.
+
+.. image:: compact_congestion.png
+
+Overflow. Nearly nine tenths of the overflow (2,722 of 3,083 tracks) is met2
+in the entry corridor. The tree stage buffers the bus's input ports, and its
+legalizer keeps cells without a group out of the corridor region, so all 129
+input buffers stand above the south macro row, at a mean y of 452 um, some
+450 um from their pins. Each input bit thus climbs the entry corridor to its
+buffer and comes back down to its stage-1 flop, and the flop's output climbs
+it once more toward stage 2. The plan sized the corridor for 129 wires, but
+the entry corridor carries each bit three times. Across it at y 214 um the
+global routes hold 266 nets on met2 and 147 on met4 (261 and 161 in the
+base). The usage, which counts the tracks that the 35% adjustment holds
+back, is 423 met2 tracks of 375 in the compact's 170 um and 435 of 435 in
+the base's 200 um, and met4 is at 187 of 188 against 202 of 218. So each
+gcell row of the entry corridor is about 48 tracks over. The tracks
+held back are real tracks, so detailed routing still finishes clean. The
+base has the same detour with 9 tracks of overflow there, and it adds no
+wire to the compact (123.9 mm from the input pins to the stage-1 flops,
+against 124.5 mm).
+
+The rest, 349 tracks, is mostly met1 and met3 in the middle band, where
+nets cross the corridor, and under U4's west end among the phase unwrap,
+SRAM read data and APB write data nets. On the overflowing horizontal edges
+in and beside the corridor in the middle band, 29% of the nets carry
+coefficient words, 33% are the bus's input nets around their buffers and
+36% are other signal nets. The pin channels have no overflow, so the 60.26
+um channel holds.
+
+Wire. The routed wire was measured per net and layer on each
+``4_route.odb`` (``scripts/net_wire.tcl``), with the nets sorted into clock
+nets, through-bus nets (the thru ports, the stage flops' D and Q and the
+buffers and inverters along them) and signal nets. For each net the script
+also follows the driver back through repeaters to the cell that starts it.
+
+.. list-table:: Routed wire by layer in mm, run C4's ``4_route.odb`` against the base's
+   :header-rows: 1
+
+   * - Layer
+     - Base
+     - Compact
+     - Change
+   * - met1
+     - 557.1
+     - 693.3
+     - +136.2 (+24.5%)
+   * - met2
+     - 778.7
+     - 735.8
+     - -42.9 (-5.5%)
+   * - met3
+     - 378.9
+     - 454.9
+     - +76.0 (+20.1%)
+   * - met4
+     - 363.8
+     - 329.4
+     - -34.4 (-9.5%)
+   * - all
+     - 2,078.4
+     - 2,213.3
+     - +134.9 (+6.5%)
+
+.. list-table:: Routed wire by part in mm
+   :header-rows: 1
+
+   * - Part
+     - Base
+     - Compact
+     - Change
+   * - coefficient words, from ``u_apb_regs.g_coef`` and
+       ``u_config_sync.act_coef`` through their repeaters (1,284 and 1,363 nets)
+     - 107.0
+     - 213.9
+     - +106.8
+   * - other signal nets whose pins span the corridor (173 and 313 nets)
+     - 117.8
+     - 179.6
+     - +61.8
+   * - other signal nets
+     - 1,313.0
+     - 1,315.6
+     - +2.6
+   * - clock nets (1,376 and 1,937)
+     - 131.0
+     - 141.2
+     - +10.2
+   * - through-bus nets (1,244 and 1,005)
+     - 409.6
+     - 363.1
+     - -46.5
+
+Cause. The wire grew where nets cross the corridor. In the base every cell
+of the APB registers (776) and of the configuration synchronizer (898)
+stands west of the corridor, beside the compressor that reads the
+coefficients. In the compact 681 and 712 of them stand east of it, toward
+the APB pins, which the plan moved to the south edge east of U3. The
+compressor stays west, so 604 coefficient nets now cross the corridor with
+177.4 mm of wire, mostly on met1 and met3. The coefficient words alone grew
+by 106.8 mm, four fifths of the growth. Their met1 went from 20.6 to 119.7
+mm and their met3 from 10.6 to 62.0 mm, seven tenths of the growth of each
+layer. The two register files hold 46,575 um2 of cells, and the middle band
+west of the corridor, outside the compressor region, holds 112,190 um2 of
+cells on 419,171 um2 of rows (26.8%), so room was not what sent them east.
+More logic went east with them. The east half of the middle band holds
+141,082 um2 of cells against 36,944 um2 in the base, and 313 other signal
+nets span the corridor against 173, among them the unwrap banks' read
+data, the differential CORDIC and the scan enable tree. The longest single
+growths are coefficient words (``act_coef[560]``, 22.5 to 745.9 um) and
+``scan_out[6]``'s chain end, which now runs to its pin east of U3 (27.1 to
+708.8 um).
+
+The other causes are small. The trial tree's 1,937 clock nets take 10.2 mm
+more than the base's 1,376. Detours around the overflowing edges cost
+little. The signal nets' pin boxes grew from 1,430.5 to 1,584.0 mm of
+half-perimeter, and their wire over that went only from 1.075 to 1.079,
+about 6 mm, so the wire follows the placement. The rest of the signal wire
+did not shrink with the die (1,313.0 mm in the base, 1,315.6 mm here), and
+only the through-bus got shorter, with the die's 236 um less height.
+
+Fix. A next compact revision would change the following, in this order.
+
+* Keep both coefficient register files west of the corridor, in a region
+  of their own between D1's east channel and the corridor or with the
+  compressor's, so that the APB bus (32 write data, 32 read data, address
+  and controls) crosses the corridor in place of 604 coefficient nets. The
+  coefficient words took 107.0 mm in the base, and the west half of the
+  middle band would hold the two files at no more than 38%. Moving the APB
+  pins to the west edge would do the same, at the cost of a pin change for
+  the integrator.
+* Let the tree stage's buffers on the thru_in ports join the corridor's
+  group before it legalizes them, as the placement stage's repeaters do, so
+  that they stand at their pins above the stage-1 rows. The climb to the
+  buffers and back is 2 of the 3 wires per bit across the entry corridor
+  (about 258 of the 413 nets at y 214 um), so the 375 met2 and 188 met4
+  tracks would then hold the rest with room to spare. The base would gain
+  the same.
+* Pick the trial tree by its clock wire among the trials under the stop,
+  rather than by the least insertion delay alone, since the kept tree takes
+  10.2 mm of wire and, in the power table above, 1.3 mW more than the
+  base's.
+
+Not checked. None of the three changes was tried, and the savings above are
+read from this layout, not measured on a new one. The congestion was read
+on the first global route of the route stage, before its repairs and its
+incremental route, which ended at 3,021 tracks on 1,746 edges. Why the
+placer put the register files east was not traced beyond the pin move, and
+no placement with the APB pins elsewhere was run. Regions are judged by
+gcell centres and nets by their pin boxes, and the pin-box half-perimeter
+understates a net of many pins. Timing, power and sign-off were not run
+again for this reading. The map takes the two layers of a direction
+together, so an edge over on met2 can hide behind free met4 tracks, and only
+the table counts each layer apart.
+
+The figures came from these commands, with ``$(PNR_FLOW)`` and
+``$(PICTURE)`` the router and picture commands of ``tools/tools.mk`` at 8
+threads, and the PDK and flow paths as the Makefile exports them. Each
+router session writes into ``build/<layout>/congestion`` the router's
+congestion report (``congestion.rpt``), its route guides (``route.guide``),
+every gcell's capacity and usage by layer, the macros, and each net's
+routed wire, pin box and origin.
+
+.. code-block:: text
+
+   make compact COMPACT_TARGET=route
+   BUILD=build/polaris_das_compact CONGESTION_DIR=build/polaris_das_compact/congestion \
+     SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_THREADS=8 \
+     $(PNR_FLOW) scripts/route_congestion.tcl
+   BUILD=build/polaris_das_compact CONGESTION_DIR=build/polaris_das_compact/congestion THREADS=8 \
+     $(PNR_FLOW) scripts/net_wire.tcl
+   (the same two with build/polaris_das for the base)
+   python3 scripts/congestion_summary.py build/polaris_das build/polaris_das_compact
+   DEF=build/polaris_das_compact/3_cts.def GCELLS=build/polaris_das_compact/congestion/gcells.csv \
+     IMAGE=runs/compact_congestion.png IMAGE_WIDTH=800 $(PICTURE) scripts/congestion_image.tcl
