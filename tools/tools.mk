@@ -35,6 +35,7 @@ TIMING_CHECK = openroad -no_splash -threads $(THREADS) -exit
 # Pictures
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 
-# Trials that the layout stages take back, a procedure try_and_undo
+# Tree builder hooks: trials that the layout stages take back (try_and_undo)
+# and the options that copy clock gates (gate_copy_options)
 TRIAL_HOOK := tools/trial.tcl
 export TRIAL_HOOK

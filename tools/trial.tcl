@@ -8,3 +8,9 @@ proc try_and_undo {script} {
   end_trial -undo
   return $result
 }
+
+# Options of the tree builder that copy clock gates, each copy driving a
+# leaf cluster in place of a leaf buffer
+proc gate_copy_options {} {
+  return [list -clone_clock_gates]
+}
