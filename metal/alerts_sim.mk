@@ -1,6 +1,6 @@
 # Drop alert testbench of the metal-only revision
 
-.PHONY: alerts-sim alerts-sim-netlist
+.PHONY: alerts-sim alerts-sim-netlist alerts-sim-case
 
 ALERTS_TOP := alerts_tb
 ALERTS_BENCH := tb/alerts_tb.sv
@@ -43,3 +43,27 @@ alerts-sim-netlist: $(ALERTS_NETLIST)
 	  test -f $$file || { echo "$@: no cell model $$file"; exit 1; }; \
 	done
 	$(call alerts_runs,$(ALERTS_LOGS)/netlist,-DFUNCTIONAL -DUNIT_DELAY= $(ALERTS_CELLS) $(wildcard tb/macros/*.v) $(ALERTS_NETLIST) $(ALERTS_BENCH))
+
+# The latency run must fail on a copy with a third synchronizer flop in pclk.
+# DROPPED is then set one pclk cycle late, so the clearing write one cycle
+# after the drop meets the set and loses to it. A run that stops early, or
+# fails on the bench's own placement, does not count as the expected failure.
+ALERTS_CASE := tests/cases/alerts_sync_third_flop.patch
+ALERTS_CASE_RUN := +test=latency
+ALERTS_CASE_DIR := $(METAL_BUILD)/alerts_case
+ALERTS_CASE_RTL := $(patsubst $(METAL_RTL_DIR)/%,$(ALERTS_CASE_DIR)/rtl/%,$(METAL_RTL))
+
+alerts-sim-case: $(METAL_RTL_DIR)/.applied
+	@echo "$@: $(ALERTS_CASE) on $(METAL_RTL_DIR)"
+	@rm -rf $(ALERTS_CASE_DIR) && mkdir -p $(ALERTS_CASE_DIR)
+	@cp -r $(METAL_RTL_DIR) $(ALERTS_CASE_DIR)/rtl
+	@patch -s -p2 -d $(ALERTS_CASE_DIR)/rtl < $(ALERTS_CASE)
+	@log=$(ALERTS_CASE_DIR)/latency.log; \
+	$(call SIM,$(ALERTS_TOP),$(ALERTS_CASE_RTL) $(MODELS) $(ALERTS_BENCH) $(ALERTS_CASE_RUN) +period_ns=$(PERIOD)) > $$log 2>&1 \
+	  || { tail -20 $$log; echo "$@: the simulator stopped, log in $$log"; exit 1; }; \
+	if grep -q '^BENCH PASS' $$log; then echo "$@: the bench passed $(ALERTS_CASE), log in $$log"; exit 1; fi; \
+	if ! grep -q '^BENCH FAIL' $$log || grep -q 'FAIL: .*\(bench:\|watchdog\)' $$log; then \
+	  tail -20 $$log; echo "$@: the run did not end in a failing case, log in $$log"; exit 1; \
+	fi; \
+	grep 'summary: .*FAILED' $$log || { echo "$@: no case failed, log in $$log"; exit 1; }
+	@echo "$@: failed as it should"

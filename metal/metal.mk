@@ -89,7 +89,7 @@ metal: $(METAL_BUILD)/6_final.gds $(METAL_NETLIST)
 
 # Checks of the metal-only revision that make signoff runs after its sign-off
 METAL_CHECKS = check-metal-clock-tree scan-shift-metal reset-x-metal sram-slew-metal metal-port-slack check-metal-views \
-               alerts-sim alerts-sim-metal mask-diff-case
+               alerts-sim alerts-sim-case alerts-sim-metal mask-diff-case
 
 # Parasitics, views, pin table and hand-off SDCs of the metal-only revision
 $(eval $(call parasitics,metal_parasitics,$(METAL_BUILD),$(METAL_BUILD)/6_final.def,$(METAL_CONFIG)))

@@ -13,8 +13,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "polaris_das"
-# The 90 MHz grade and the compact derivative keep the base revision's budgets in ns
-REVISIONS = {"base": "Base revision", "eco": "ECO revision", "grade90": "Base revision", "compact": "Base revision"}
+# The metal-only revision keeps the ECO revision's budgets in ns, and the
+# 90 MHz grade, the compact derivative and the low-power revision keep the
+# base revision's
+REVISIONS = {"base": "Base revision", "eco": "ECO revision", "metal": "ECO revision", "grade90": "Base revision",
+             "compact": "Base revision", "lowpower": "Base revision"}
 MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 SPECIFICATION = ROOT / "doc" / "plan.rst"
