@@ -30,12 +30,14 @@ SHELL := bash
         signoff ci clean compact compact-checks compact-port-slack compact-early grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
         check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
         metal-rtl metal-synth metal metal-layout check-metal-views check-metal-clock-tree scan-shift-metal reset-x-metal \
-        sram-slew-metal metal-port-slack alerts-sim-metal metal-image FORCE
+        sram-slew-metal metal-port-slack alerts-sim-metal metal-image lowpower lowpower-checks lowpower-early lowpower-port-slack lowpower-rtl lowpower-sim lowpower-alerts-sim FORCE
 
 all: place
 
-# Design description
-json = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+# Design description, which a revision with RTL of its own names by DESIGN_JSON
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+json = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 TOP := $(call json,["top"])
 RTL := $(call json,["files"])
 BENCH_TOP := $(call json,["bench"]["top"])
@@ -78,14 +80,14 @@ sim:
 	  else \
 	    tail -20 $(LOGS)/sim/$$name.log; echo "sim: $$name FAILED"; failed=1; \
 	  fi; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
 	exit $$failed
 
 # Synthesis
 synth: $(NETLIST)
 
 $(KEYS)/synth.key: $(SDC) FORCE
-	$(call update_key,design.json $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk,$(SYNTH_READS))
+	$(call update_key,$(DESIGN_JSON) $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk,$(SYNTH_READS))
 
 # A derivative lays out the base's netlist, whose synthesis folder it copies
 # whole when NETLIST_FROM names that netlist.
@@ -201,6 +203,43 @@ compact-checks:
 	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi; \
 	echo "compact-checks: every check passed"
 
+# Low-power revision
+# Its own RTL, netlist and layout in the base's outline, in a build folder of
+# its own, up to the stage that LOWPOWER_TARGET names.
+include lowpower/lowpower.mk
+LOWPOWER_TARGET ?= place
+
+lowpower:
+	$(MAKE) --no-print-directory $(LOWPOWER_SETTINGS) $(LOWPOWER_CHECK_SETTINGS) $(LOWPOWER_TARGET)
+
+# The base's own checks on the revision's final layout, as make signoff runs
+# them on the base, then the revision's own, after its sign-off has written
+# the parasitics to LOWPOWER_SIGNOFF.
+# Every check runs, and the failures are listed at the end.
+lowpower-checks:
+	@failed=""; \
+	for step in $(BASE_CHECKS); do \
+	  echo "lowpower-checks: $$step"; \
+	  $(MAKE) --no-print-directory $(LOWPOWER_SETTINGS) $(LOWPOWER_CHECK_SETTINGS) CHECK_STAGE=6_final $$step || failed="$$failed $$step"; \
+	done; \
+	for step in $(LOWPOWER_CHECKS); do \
+	  echo "lowpower-checks: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lowpower-checks: failed:$$failed"; exit 1; fi; \
+	echo "lowpower-checks: every check passed"
+
+# The locked bench on the revision's RTL, its floorplan check with its
+# failing case, and its early sign-off on its placement
+lowpower-early: lowpower-rtl
+	@failed=""; \
+	$(MAKE) --no-print-directory lowpower-sim || failed="$$failed lowpower-sim"; \
+	for step in check-floorplan check-floorplan-case early; do \
+	  echo "lowpower-early: $$step"; \
+	  $(MAKE) --no-print-directory $(LOWPOWER_SETTINGS) $(LOWPOWER_CHECK_SETTINGS) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lowpower-early: failed:$$failed"; exit 1; fi
+
 # Constraints and taps on the placed design
 early: $(BUILD)/2_place.def
 	@echo "early: $(BUILD)/2_place.def"
@@ -215,7 +254,7 @@ equiv-synth: $(BUILD)/equiv/synth.pass
 equiv-place: $(BUILD)/equiv/$(LAST_STAGE).pass
 
 $(KEYS)/equiv-synth.key: $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(NETLIST) $(EQUIV_FILES))
+	$(call update_key,$(DESIGN_JSON) $(RTL) $(NETLIST) $(EQUIV_FILES))
 
 $(BUILD)/equiv/synth.pass: $(KEYS)/equiv-synth.key
 	@mkdir -p $(@D)
@@ -227,7 +266,7 @@ $(BUILD)/$(LAST_STAGE).v: $(BUILD)/$(LAST_STAGE).odb
 	@DB=$< OUT=$@ $(EQUIV_NETLIST) > $(LOGS)/$(LAST_STAGE)_netlist.log 2>&1 || { tail -20 $(LOGS)/$(LAST_STAGE)_netlist.log; exit 1; }
 
 $(KEYS)/equiv-place.key: $(BUILD)/$(LAST_STAGE).v $(NETLIST) FORCE
-	$(call update_key,design.json $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) $(EQUIV_FILES))
+	$(call update_key,$(DESIGN_JSON) $(RTL) $(BUILD)/$(LAST_STAGE).v $(NETLIST) $(EQUIV_FILES))
 
 $(BUILD)/equiv/$(LAST_STAGE).pass: $(KEYS)/equiv-place.key
 	@mkdir -p $(@D)
@@ -502,6 +541,7 @@ eco: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS) $(ECO_BUILD)/pin_table.csv
 
 # Metal-only revision on the ECO revision's base layers
 include metal/metal.mk metal/alerts_sim.mk metal/mask_diff.mk
+include lowpower/rtl.mk lowpower/edges.mk lowpower/bench.mk
 
 # ECO revision checks, each with cases that must fail
 ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
@@ -625,9 +665,11 @@ record-fingerprints:
 	cp $(ECO_BUILD)/fingerprint.txt runs/fingerprints/eco.txt
 	cp $(GRADE90_BUILD)/fingerprint.txt runs/fingerprints/grade90.txt
 	cp $(COMPACT_BUILD)/fingerprint.txt runs/fingerprints/compact.txt
+	cp $(LOWPOWER_BUILD)/fingerprint.txt runs/fingerprints/lowpower.txt
 
-# Whole sign-off of the base, ECO and metal-only revisions, the 90 MHz grade
-# and the compact derivative, with the own checks of each and the hand-off
+# Whole sign-off of the base, ECO, metal-only and low-power revisions, the
+# 90 MHz grade and the compact derivative, with the own checks of each and
+# the hand-off
 # Every step runs, and the failures are listed at the end.
 SIGNOFF_BASE := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)
 SIGNOFF_ECO := $(or $(SIGNOFF_DIR),build/signoff)/$(DESIGN)_eco
@@ -665,10 +707,14 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	$(MAKE) --no-print-directory compact COMPACT_TARGET="gds views pins" || failed="$$failed compact-layout"; \
 	$(SIGNOFF) --record --out $(COMPACT_SIGNOFF) $(COMPACT_CONFIG) || failed="$$failed compact-signoff"; \
 	$(MAKE) --no-print-directory compact-checks || failed="$$failed compact-checks"; \
-	echo "signoff: hand-off of the three revisions, the grade and the compact"; \
+	echo "signoff: low-power revision"; \
+	$(MAKE) --no-print-directory lowpower LOWPOWER_TARGET="gds views pins" || failed="$$failed lowpower-layout"; \
+	$(SIGNOFF) --record --out $(LOWPOWER_SIGNOFF) $(LOWPOWER_CONFIG) || failed="$$failed lowpower-signoff"; \
+	$(MAKE) --no-print-directory lowpower-checks || failed="$$failed lowpower-checks"; \
+	echo "signoff: hand-off of the four revisions, the grade and the compact"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the three revisions, the 90 MHz grade, the compact derivative, their hand-off and every own check passed"
+	echo "signoff: the four revisions, the 90 MHz grade, the compact derivative, their hand-off and every own check passed"
 
 # Clock tree of the final layouts on the sign-off's parasitics
 check-clock-tree-final: $(BUILD)/6_final.def
@@ -730,8 +776,9 @@ HANDOFF := build/handoff
 handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco metal-layout $(HANDOFF_SDCS)
 	@$(MAKE) --no-print-directory grade90 GRADE90_TARGET="gds views pins $(GRADE90_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
 	@$(MAKE) --no-print-directory compact COMPACT_TARGET="gds views pins $(COMPACT_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/metal $(HANDOFF)/grade90 $(HANDOFF)/compact
-	@for revision in base eco metal grade90 compact; do \
+	@$(MAKE) --no-print-directory lowpower LOWPOWER_TARGET="gds views pins $(LOWPOWER_BUILD)/handoff_sdc/$(DESIGN)_func_ss_100C_1v60.sdc"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)/metal $(HANDOFF)/grade90 $(HANDOFF)/compact $(HANDOFF)/lowpower
+	@for revision in base eco metal grade90 compact lowpower; do \
 	  flop=$(SPARE_FLOP); \
 	  case $$revision in \
 	    base) from=$(BUILD); order=flow/pin_order.txt ;; \
@@ -739,6 +786,7 @@ handoff: $(BUILD)/6_final.gds $(VIEWS) $(PIN_TABLE) eco metal-layout $(HANDOFF_S
 	    metal) from=$(METAL_BUILD); order=eco/pin_order.txt ;; \
 	    grade90) from=$(GRADE90_BUILD); order=flow/pin_order.txt ;; \
 	    compact) from=$(COMPACT_BUILD); order=compact/pin_order.txt; flop=$(COMPACT_SPARE_FLOP) ;; \
+	    lowpower) from=$(LOWPOWER_BUILD); order=flow/pin_order.txt; flop=$(LOWPOWER_SPARE_FLOP) ;; \
 	  esac; \
 	  to=$(HANDOFF)/$$revision; \
 	  cp $$from/6_final.gds $$to/$(DESIGN).gds; \
@@ -780,14 +828,16 @@ touched-cells-case: $(BUILD)/6_final.def
 
 # Hand-off SDCs read in a plain timer against the specification's budgets
 HANDOFF_CHECK = TIMING_CHECK='$(TIMING_CHECK)' scripts/check_handoff_sdc.py --handoff $(HANDOFF)
-HANDOFF_SDC_CASES := tests/cases/handoff_sdc_source.rule tests/cases/handoff_sdc_looser.rule tests/cases/handoff_sdc_tighter.rule
+HANDOFF_SDC_CASES := tests/cases/handoff_sdc_source.rule tests/cases/handoff_sdc_looser.rule tests/cases/handoff_sdc_tighter.rule \
+                     tests/cases/handoff_sdc_metal_base_adc.rule
 
 check-handoff-sdc:
 	@echo "check-handoff-sdc: $(HANDOFF)"
 	@$(HANDOFF_CHECK) --out $(CHECKS)/handoff_sdc
 
 # The check must fail on an SDC that still loads the sign-off's procedures,
-# and on one port delay 1 ns looser or 1 ns tighter than its budget
+# on one port delay 1 ns looser or 1 ns tighter than its budget, and on the
+# metal-only revision's SDC with one ADC bit at the base revision's budget
 check-handoff-sdc-case:
 	@mkdir -p $(CHECKS)
 	@for case in $(HANDOFF_SDC_CASES); do \
@@ -807,7 +857,7 @@ function:
 
 # Continuous integration, every step run and the failures listed at the end
 CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
-            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim compact-early
+            check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim alerts-sim-case compact-early lowpower-early
 
 # The compact's floorplan check, its failing case and its early sign-off on
 # its placement

@@ -113,6 +113,10 @@ proc build_tree {diameter size} {
   if {$size ne ""} {
     lappend options -sink_clustering_size $size
   }
+  if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES) eq "1"} {
+    source $::env(TRIAL_HOOK)
+    lappend options {*}[gate_copy_options]
+  }
   clock_tree_synthesis -max_skew 0.3 -max_slew 0.18 {*}$options -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 }
@@ -136,31 +140,142 @@ proc clk_latest {} {
   return $latest
 }
 
+# Return the capacitance of the clock nets in pF, pins and wire
+# The placement estimate leaves clock nets without wire, so each net's wire
+# is its pins' rectilinear spanning tree at the capacitance of met3, the
+# platform's clock layer (0.215 fF/um). The nets run from the clock ports
+# through buffers, inverters and gates.
+proc clock_network_capacitance {} {
+  set block [ord::get_db_block]
+  set corner [sta::find_corner slow]
+  set per_um 2.14962e-4
+  set dbu [$block getDbUnitsPerMicron]
+  set queue {}
+  foreach port {clk pclk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set total 0.0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set points {}
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {clkbuf|clkinv|clkdlybuf|dlclkp|__buf_|__inv_} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+    set pins [sta::Net_pin_capacitance [sta::find_net [$net getName]] $corner max]
+    set total [expr {$total + $pins * 1e12 + $per_um * [spanning_length $points] / $dbu}]
+  }
+  return $total
+}
+
+# Return the rectilinear spanning tree length of a list of points
+proc spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set best [lrepeat $count Inf]
+  set inside [lrepeat $count 0]
+  lset best 0 0.0
+  set length 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set pick -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $inside $i] && ($pick < 0 || [lindex $best $i] < [lindex $best $pick])} {
+        set pick $i
+      }
+    }
+    lset inside $pick 1
+    set length [expr {$length + [lindex $best $pick]}]
+    lassign [lindex $points $pick] px py
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $inside $i]} {
+        lassign [lindex $points $i] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < [lindex $best $i]} {
+          lset best $i $distance
+        }
+      }
+    }
+  }
+  return $length
+}
+
 # Keep the shortest of several trees
 # The builder's tree turns over on small changes of the placement: 20 flops
 # moved by one site took the same settings from 2.78 to 3.42 ns. With
 # CTS_TRIALS set, each leaf span and size is built, timed and taken back,
-# and the shortest is built again, which gives the same tree.
+# and the shortest is built again, which gives the same tree. With
+# CTS_TRIAL_PICK at capacitance, the trial with the least clock-network
+# capacitance among those under the stop is built instead.
 set diameter $::env(CTS_CLUSTER_DIAMETER)
 set size ""
+set pick_capacitance [expr {[info exists ::env(CTS_TRIAL_PICK)] && $::env(CTS_TRIAL_PICK) eq "capacitance"}]
 if {$::env(CTS_TRIALS) ne ""} {
   source $::env(TRIAL_HOOK)
   set best ""
+  set trials {}
   foreach {trial_diameter trial_size} $::env(CTS_TRIALS) {
     if {$trial_size eq "open"} {
       set trial_size ""
     }
     estimate_parasitics -placement
-    set latest [try_and_undo {
-      build_tree $trial_diameter $trial_size
-      clk_latest
-    }]
-    puts [format "cts: trial span %s um, size %s: clk latest %.3f ns" $trial_diameter [expr {$trial_size eq "" ? "open" : $trial_size}] $latest]
+    if {$pick_capacitance} {
+      lassign [try_and_undo {
+        build_tree $trial_diameter $trial_size
+        list [clk_latest] [clock_network_capacitance]
+      }] latest capacitance
+      puts [format "cts: trial span %s um, size %s: clk latest %.3f ns, clock nets %.2f pF" $trial_diameter [expr {$trial_size eq "" ? "open" : $trial_size}] $latest $capacitance]
+      lappend trials [list $latest $capacitance $trial_diameter $trial_size]
+    } else {
+      set latest [try_and_undo {
+        build_tree $trial_diameter $trial_size
+        clk_latest
+      }]
+      puts [format "cts: trial span %s um, size %s: clk latest %.3f ns" $trial_diameter [expr {$trial_size eq "" ? "open" : $trial_size}] $latest]
+    }
     if {$best eq "" || $latest < [lindex $best 0]} {
       set best [list $latest $trial_diameter $trial_size]
     }
   }
   lassign $best latest diameter size
+
+  # Take the least capacitance under the stop, else the shortest
+  if {$pick_capacitance} {
+    set least ""
+    foreach trial $trials {
+      lassign $trial latest capacitance trial_diameter trial_size
+      if {$latest <= $::env(CTS_INSERTION_STOP) && ($least eq "" || $capacitance < [lindex $least 1])} {
+        set least $trial
+      }
+    }
+    if {$least ne ""} {
+      lassign $least latest capacitance diameter size
+    } else {
+      puts "cts: no trial under the stop, taking the shortest"
+    }
+  }
   puts [format "cts: building the tree at span %s um, size %s" $diameter [expr {$size eq "" ? "open" : $size}]]
 }
 estimate_parasitics -placement
@@ -168,11 +283,45 @@ build_tree $diameter $size
 report_cts -out_file $reports/3_cts_tree.rpt
 detailed_placement
 
+# Drive the SRAM clock pins from the strongest gate
+# The builder sizes a gate by its load, and a gate alone on a macro clock
+# pin came out as sdlclkp_1 with 0.21 to 0.23 ns of slew at ss, past the
+# SRAM inputs' 0.2 ns bound. The gates keep that size from here on.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set upsized 0
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![string match sky130_sram_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match *sdlclkp_* [[$gate getMaster] getName]]} {
+        if {[$gate getMaster] ne $strong_gate} {
+          $gate swapMaster $strong_gate
+          incr upsized
+        }
+        $gate setDoNotTouch 1
+      }
+    }
+  }
+}
+if {$upsized > 0} {
+  detailed_placement
+}
+puts "cts: $upsized gates on SRAM clock pins set to sdlclkp_4"
+
 # Stop on a long tree
 # Sign-off's extraction read a routed tree up to 0.21 ns later than this
 # estimate, so a new layout sets its stop below the 3.5 ns limit.
 set latest [clk_latest]
 puts [format "cts: clk latest %.3f ns at the slow corner with the tree built, stop above %s ns" $latest $::env(CTS_INSERTION_STOP)]
+if {$pick_capacitance} {
+  puts [format "cts: clock nets %.2f pF with the tree built" [clock_network_capacitance]]
+}
 if {$latest > $::env(CTS_INSERTION_STOP)} {
   error "cts: the clk tree reaches [format %.3f $latest] ns, over the stop at $::env(CTS_INSERTION_STOP) ns"
 }

@@ -38,6 +38,10 @@ module alerts_tb;
   localparam real PCLK_OFFSET = 3.217;
   localparam real NEAR        = 0.0005;
 
+  // presetn's end, spread over one pclk period
+  localparam int  RELEASE_PHASES = 8;
+  localparam real RELEASE_MARGIN = 1.0;
+
   // ports
   logic         clk = 0;
   logic         rst_n = 1;
@@ -268,7 +272,7 @@ module alerts_tb;
   // APB master
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic err);
+                              output logic [31:0] rdata, output logic err, input int wait_states = 2);
     int waits;
     @(negedge pclk);
     apb_psel = 1;
@@ -286,7 +290,7 @@ module alerts_tb;
     rdata = apb_prdata;
     err = apb_pslverr;
     if (waits >= 20) fail($sformatf("APB 0x%03h: no pready", addr));
-    else if (waits != 2) fail($sformatf("APB 0x%03h: %0d wait states, 2 expected", addr, waits));
+    else if (waits != wait_states) fail($sformatf("APB 0x%03h: %0d wait states, %0d expected", addr, waits, wait_states));
     if ($isunknown(err)) fail($sformatf("APB 0x%03h: pslverr unknown", addr));
     @(negedge pclk);
     apb_psel = 0;
@@ -583,6 +587,47 @@ module alerts_tb;
     case_done();
   endtask
 
+  // A write whose setup phase is at the first pclk edge that sees presetn's
+  // end. The reset synchronizer holds the pin registers for that edge and the
+  // next, so the block takes the access phase one edge late and answers with
+  // three wait states, as the base revision does. The write must still load.
+  task automatic test_write_after_presetn();
+    logic [31:0] data;
+    logic        err;
+    case_start("CTRL write in the first pclk cycle after presetn");
+    apb_read(ADDR_CTRL, 0, data);
+    if (data !== 32'h1) fail($sformatf("bench: CTRL 0x%08h before the case, 1 expected", data));
+
+    // End presetn just after a pclk edge
+    @(posedge pclk);
+    #3;
+    presetn = 0;
+    repeat (4) @(posedge pclk);
+    #3;
+    presetn = 1;
+    toggle_level = 0;
+
+    // Clear ENABLE with the setup phase at the next edge
+    fork
+      apb_transfer(1, ADDR_CTRL, 32'h0, data, err, 3);
+      begin
+        @(posedge pclk);
+        if (apb_psel !== 1'b1 || apb_penable !== 1'b0)
+          fail("bench: the setup phase missed the first pclk edge after presetn");
+      end
+    join
+    if (err !== 1'b0) fail($sformatf("write of CTRL right after presetn: pslverr %b, 0 expected", err));
+    apb_read(ADDR_CTRL, 0, data);
+    if (data !== 32'h0) fail($sformatf("CTRL 0x%08h after a write of 0 right after presetn, 0 expected", data));
+
+    // Restore ENABLE
+    wait_not_pending("presetn");
+    apb_write(ADDR_CTRL, 32'h1, 0);
+    apb_read(ADDR_CTRL, 0, data);
+    if (data !== 32'h1) fail($sformatf("CTRL 0x%08h after a write of 1, 1 expected", data));
+    case_done();
+  endtask
+
   task automatic test_reserved();
     case_start("reserved bits 31:1");
     drop_once("drop");
@@ -850,31 +895,35 @@ module alerts_tb;
 
   // One drop at a given clk edge counted from the end of presetn: 0 is the
   // last edge with presetn asserted, 1 the first edge after it ends. presetn
-  // ends half a clk cycle before that first edge and at least 2 ns from a
-  // pclk edge, so that neither reset synchronizer sees a race.
-  task automatic presetn_drop(int edge_number, logic [31:0] expected);
+  // ends at the given phase after a pclk edge and at least RELEASE_MARGIN from
+  // the clk edges on either side, so that the clk reset synchronizer sees no
+  // race. The phases sit in the middle of equal steps of the pclk period, so
+  // none comes within half a step (1.25 ns) of a pclk edge.
+  task automatic presetn_drop(int edge_number, logic [31:0] expected, real release_phase);
     longint  start;
     longint  drop_edge;
     realtime release_time;
-    realtime phase;
+    realtime earliest;
     string   name;
     int      dropped;
 
+    // Clock phases repeat every three clk cycles, so one of the next few
+    // starts holds a release at this phase inside its clk cycle.
     start = -1;
-    for (longint candidate = clk_edge + 20; candidate < clk_edge + 23 && start < 0; candidate++) begin
-      release_time = clk_time(candidate + drop_offset - edge_number) + clk_step / 2.0;
-      phase = release_time - pclk_at_or_before(release_time);
-      if (phase > 2.0 && phase < PCLK_PERIOD - 2.0) start = candidate;
+    for (longint candidate = clk_edge + 20; candidate < clk_edge + 26 && start < 0; candidate++) begin
+      earliest = clk_time(candidate + drop_offset - edge_number) + RELEASE_MARGIN;
+      release_time = pclk_at_or_after(earliest - release_phase) + release_phase;
+      if (release_time < clk_time(candidate + drop_offset - edge_number + 1) - RELEASE_MARGIN) start = candidate;
     end
     if (start < 0) begin
-      fail("bench: no pulse start keeps presetn clear of pclk");
+      fail($sformatf("bench: no pulse start puts presetn's end %.3f ns after a pclk edge", release_phase));
       return;
     end
     drop_edge = start + drop_offset;
-    release_time = clk_time(drop_edge - edge_number) + clk_step / 2.0;
     name = $sformatf("drop at clk edge %0d after presetn", edge_number);
-    note($sformatf("%s: presetn ends at %.3f ns, drop edge at %.3f ns",
-                   name, release_time, clk_time(drop_edge)));
+    note($sformatf("%s: presetn ends at %.3f ns, %.3f ns after a pclk edge and %.3f ns after a clk edge, drop edge at %.3f ns",
+                   name, release_time, release_time - pclk_at_or_before(release_time),
+                   release_time - clk_time(drop_edge - edge_number), clk_time(drop_edge)));
 
     fork
       run_pulse(start, -1, 0);
@@ -896,17 +945,26 @@ module alerts_tb;
     expect_alerts(expected, name);
   endtask
 
+  function automatic real release_phase_at(int index);
+    return (real'(index) + 0.5) * PCLK_PERIOD / real'(RELEASE_PHASES);
+  endfunction
+
   task automatic test_presetn_lost();
-    case_start("drop while presetn or its clk release holds the toggle");
-    presetn_drop(0, 0);
-    presetn_drop(1, 0);
-    case_done();
+    for (int index = 0; index < RELEASE_PHASES; index++) begin
+      case_start($sformatf("drop while presetn or its clk release holds the toggle, presetn ending %.3f ns after pclk",
+                           release_phase_at(index)));
+      presetn_drop(0, 0, release_phase_at(index));
+      presetn_drop(1, 0, release_phase_at(index));
+      case_done();
+    end
   endtask
 
   task automatic test_presetn_recorded();
-    case_start("drop just after the toggle's release");
-    presetn_drop(2, 1);
-    case_done();
+    for (int index = 0; index < RELEASE_PHASES; index++) begin
+      case_start($sformatf("drop just after the toggle's release, presetn ending %.3f ns after pclk", release_phase_at(index)));
+      presetn_drop(2, 1, release_phase_at(index));
+      case_done();
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -925,6 +983,7 @@ module alerts_tb;
         test_reserved();
         test_resets();
         test_access_in_reset();
+        test_write_after_presetn();
       end
       "latency": begin
         test_stream_timing();
