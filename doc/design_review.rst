@@ -653,6 +653,143 @@ plan's review raised R16 and R17 against the compact.
      - It reads the compact's SDCs against the base revision's budgets too.
      - ``check-handoff-sdc`` in ``make handoff``
 
+Release 2.0
+-----------
+
+Release 2.0 adds the low-power revision, the base with clock gating in new
+RTL, a new netlist and a new layout in the base's outline, signed off
+against a workload-power goal of 105 mW. It also settles four items of
+release 1.5. The plan's review raised R18 to R22 against the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R18
+     - APB register gates enabled from ``clk`` flops through a
+       synchronizer would open 26.7 to 40 ns late, unrelated to ``pclk``,
+       and miss the access edge, take the next transfer's data or leave
+       the gate's latch metastable. The sticky bits that set without an
+       access have the same problem.
+     - medium
+     - Every enable is formed from flops of the gate's own domain. A write
+       is decoded in its setup phase from the pin registers into a ``pclk``
+       flop, which enables the gate for exactly the access phase. The
+       sticky bits stay on the free ``pclk``.
+     - the locked testbench on the revision's RTL and final netlist (the
+       sign-off's ``bench`` and ``gatesim``), its ``crossings`` (no new
+       crossing), the write after ``presetn`` case of the ``ALERTS`` bench
+       and its failing copy (``lowpower-alerts-case``)
+   * - R19
+     - A gate stuck open, or a tied port on the free clock, changes no
+       output, so no function test and no mutant run sees it.
+     - medium
+     - The specification gives the rising edges at every macro clock pin
+       over the workload. An own check counts them in the workload run
+       and compares them with the table, on the RTL and the final netlist.
+     - ``make lowpower-edges`` and ``lowpower-edges-netlist``; its failing
+       cases (one gate held open, one tied port on the free clock)
+   * - R20
+     - With ``test_mode`` on the gates' test enable, every gate is open in
+       capture too, so a stuck enable decode cannot be seen by a scan
+       pattern.
+     - medium
+     - Every gate, the release's 23 included, takes ``scan_en`` on its test
+       enable, and ``test_mode`` only bypasses the reset synchronizers.
+     - ``lowpower-gate-test-enable`` on the final netlist (all 698 gate
+       copies reach ``scan_en``) and its failing case
+   * - R21
+     - A gate ahead of the far sinks adds its delay to the tree, which
+       already reached 3.422 ns in the base.
+     - medium
+     - Twelve trial trees with the gates copied to the leaves, and of those
+       under the stop the one with the least clock-network capacitance.
+       No trial came under 3.2 ns, since the builder balances the whole
+       tree to the gated branches (runs L1 to L5), so the stop is 3.4 ns
+       and the miss stands open.
+     - the tree stage's stop and trial record, ``check-clock-tree-final``
+       in ``lowpower-checks``
+   * - R22
+     - A tied port's clock held low never registers its tied chip select,
+       so the port keeps its power-up state.
+     - low
+     - Each tied port's gate is open while the ``clk`` domain is in reset,
+       enabled from the reset synchronizer's flop.
+     - ``make lowpower-edges`` (at least one edge in reset and none after
+       it at each tied pin) and its failing case with a tied pin held low
+   * - C38
+     - The sign-off's RTL reader took the CORDIC stages, the bin queue and
+       the output queue for memories with several write clocks, since
+       each element of one array was written behind its own gate, and
+       stopped (run L6).
+     - high
+     - Each stage's or entry's register sits in a scope of its own, and
+       the arrays are wires. The function is unchanged.
+     - the sign-off's ``rtl`` and ``equiv``; the locked testbench on the
+       revision's RTL
+   * - C39
+     - The tree builder sized the gates alone on a macro clock pin as
+       ``sdlclkp_1``, 0.21 to 0.23 ns of slew at ss at six SRAM clock pins
+       against the 0.2 ns bound (run L7).
+     - medium
+     - The tree stage sets every gate on an SRAM clock pin to
+       ``sdlclkp_4`` and keeps it (0.165 ns worst, run L8).
+     - ``sram-slew`` in ``lowpower-checks``
+   * - C40
+     - A write whose setup phase falls at the first ``pclk`` edge after
+       ``presetn`` would be answered without an error and not stored if
+       the synchronized ``psel`` were in the setup decode. The locked
+       testbench only reads in that cycle.
+     - medium
+     - The setup decode leaves the synchronized ``psel`` out, and the
+       ``ALERTS`` bench writes ``CTRL`` in that cycle and reads it back.
+     - ``make lowpower-alerts-sim`` and ``alerts-sim``; a copy with
+       ``psel`` in the decode fails (``lowpower-alerts-case``)
+   * - C41
+     - Three mutants of the revision survived the locked testbench: U2
+       never selected, one read-data bit of U3 inverted, and the counter
+       snapshot's gate enabled in the wrong state. No bench reads back
+       unwrap state held in U2 or U3, or checks a snapshot against a known
+       count.
+     - medium
+     - An own bench streams identical pulses over channels up to 2,047 and
+       checks each channel's phase is unchanged from pulse to pulse, and
+       checks ``PULSES`` and ``DROPS`` after two snapshots.
+     - ``make lowpower-bench``, ``lowpower-bench-netlist`` and
+       ``lowpower-bench-case`` (the three mutants fail it); the sign-off's
+       ``mutants``
+   * - C42
+     - The compact's global routing ended with 3,083 overflowing tracks,
+       and its wire was 6.5% longer than the base's, unexplained.
+     - low
+     - The congestion map and the routed wire were read: 2,734 tracks on
+       met2 in the entry corridor from the through-bus port buffers, and
+       four fifths of the growth from coefficient nets crossing the
+       corridor. The released layout is unchanged.
+     - run record *Compact derivative*, section on the overflow
+   * - C43
+     - The hand-off SDC check did not read the metal-only revision's
+       folder.
+     - low
+     - It reads it against the ECO revision's budgets, and the low-power
+       revision's against the base's.
+     - ``check-handoff-sdc`` and its case on a metal SDC with the base's
+       ADC budget
+   * - C44
+     - The ``ALERTS`` cases at ``presetn``'s release ran at one phase
+       against ``pclk``.
+     - medium
+     - They run at eight phases across one ``pclk`` period. A copy with one
+       more ``pclk``-side synchronizer stage fails the case in which a drop
+       and a clearing write meet, but no phase case, since it only adds a
+       cycle of latency.
+     - ``make alerts-sim`` and ``alerts-sim-case``
+
 Mutation survivors
 ------------------
 
@@ -681,3 +818,21 @@ which ``diff_phase`` ignores. The mutation check cannot prove this because
 it cuts out the SRAM instances. ``+test=reset_clk`` starts a pulse right
 after a reset in a stream of samples, so that bin 0 takes its laser phase
 from word 0, and it passes on both the design and the mutant.
+
+The low-power revision's mutation run (run P1, with the project's own
+benches) leaves three survivors of 30. The ``lp_valid`` mutant above is one.
+
+* ``clk_reset_active`` inverted (``polaris_das.sv``) opens the tied ports'
+  gates outside reset and closes them in reset. It is a gate held open, so
+  no output changes. ``make lowpower-edges`` catches it, since each tied
+  pin must take at least one edge in reset and none after it.
+* ``level[3].load`` stuck at 0 in the compressor's ``level_busy`` lets the
+  datapath read as idle one cycle early while the last adder level still
+  holds a bin. No bench commits a new configuration in that cycle while
+  the datapath is disabled, and no test was written for it in this
+  release. It stays open.
+
+At ``--release`` only the locked testbench counts, and it also misses the
+three mutants that ``tb/lowpower_tb.sv`` was written for (U2 never
+selected, a read-data bit of U3 inverted, the snapshot gate's state
+inverted), so the release figure is 80.0% against the 85% bar.

@@ -181,11 +181,53 @@ pin. The APB and scan pins stand east of the corridor, so route the APB
 and tester wires to the south-east. ``clk`` stays at the centre beside the
 through-bus entry. The figures come from run C4 of ``runs/compact.rst``.
 
+Low-power revision
+------------------
+
+The low-power revision is the next full-mask revision of the base: the
+same pins, pin places, outline, port budgets, SDCs and centred
+through-bus exit, with clock gating in new RTL, a new netlist and a new
+layout. Its hand-off folder is ``build/handoff/lowpower``, with the same
+files as the base's. Take its views and SDCs in place of the base's, since
+its tree differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Low-power revision
+   * - workload power at tt, the eight SRAMs at 6 mW each
+     - 129.43 mW
+     - 95.98 mW
+   * - mean ``clk`` arrival at the registers at ss, undriven pin (views)
+     - 3.07 ns
+     - 2.84 ns
+   * - mean ``pclk`` arrival at the registers at ss, undriven pin (views)
+     - 2.27 ns
+     - 1.89 ns
+   * - ``ALERTS`` at 0x030
+     - no
+     - yes, as in the metal-only revision
+   * - spare flops
+     - ``dfrtp_1``, in no chain
+     - ``sdfrtp_1`` with the scan inputs tied, in no chain until a fix
+       joins one
+
+Budget the chip's supply and heat with the revision's figure, which rests
+on the SRAMs' typical view and the 6 mW counted for each. The register map
+is the metal-only revision's, so firmware written for ``ALERTS`` runs
+unchanged. Port 1 of D2, D3 and U0 to U4 is clocked only while the ``clk``
+domain is in reset, which needs nothing from the chip. In scan, ``scan_en``
+opens every clock gate, and capture patterns test the gates' enables. The
+figures come from runs L8 and P1 of ``runs/lowpower.rst``.
+
 Views
 -----
 
 ``make handoff`` builds every revision and collects their views in
-``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/metal``:
+``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/metal``,
+and in the grade's, the compact's and the low-power revision's folders:
 
 .. list-table::
    :header-rows: 1

@@ -229,15 +229,16 @@ Registers
    * - 0x024
      - ``DROPS``
      - RO
-     - results dropped by a full queue, at the last snapshot
+     - results dropped by a full queue, at the last snapshot; 0 after
+       ``presetn``
    * - 0x028
      - ``PULSES``
      - RO
-     - pulses started, at the last snapshot
+     - pulses started, at the last snapshot; 0 after ``presetn``
    * - 0x030
      - ``ALERTS``
      - RW1C
-     - metal-only revision only: bit 0 ``DROPPED`` (sticky, set when a
+     - metal-only and low-power revisions only: bit 0 ``DROPPED`` (sticky, set when a
        result is dropped; write 1 to clear); see *Drop alert*. The base and
        ECO revisions refuse this address.
    * - 0x100 + 4m
@@ -306,6 +307,31 @@ is then seen:
 
 The bound comes from the crossing, as the specification's *Drop alert*
 section derives it.
+
+Low-power revision
+------------------
+
+The low-power revision has the base revision's ports, pin places and port
+budgets, and the ``ALERTS`` register exactly as the metal-only revision
+has it (see *Drop alert* above), so that the next chip keeps the alert.
+Nothing that you can see at the ports changes with the clock gates:
+
+* Every register reads and writes as in the base revision, with the same
+  two wait states. A write loads at the same ``pclk`` edge.
+* A reset of either domain, the datapath's disable and a commit act as in
+  the base revision. The gates take their enables from registers of their
+  own domain that these events already reset or load.
+* ``scan_en`` at 1 opens every clock gate, so the chains shift as in the
+  base revision. In capture, with ``scan_en`` at 0, the gates follow their
+  functional enables. ``test_mode`` only bypasses the reset synchronizers.
+* Port 1 of D2, D3 and U0 to U4 is clocked only while the ``clk`` domain
+  is in reset. That lasts until the second ``clk`` edge after ``rst_n``
+  ends, so these ports register their tied chip select at every reset,
+  however short the ``rst_n`` pulse, and ``rst_n`` keeps its base-revision
+  rules.
+
+The specification's *Low-power revision* section lists the gates and their
+enables.
 
 Requests that meet
 ------------------

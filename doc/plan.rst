@@ -874,3 +874,336 @@ scan shift check then finds the flop on the chain and shifts the chain at
 its new length. It counts spare scan flops that no chain holds apart, so
 the check passes either way, and a fix must also check that its chain
 still ends on a flop with a reset and not on a synchronizer's first stage.
+
+Low-power revision
+------------------
+
+The low-power revision is the next full-mask revision of the base. It has
+new RTL with clock gating, a new netlist and a new layout in the base's
+outline, floorplan, pin order, corridor, power grid and port budgets, with
+the through-bus exit pins centred. Its limits are the base's with one goal
+added: workload power at tt of at most 105.0 mW, the eight SRAMs counted at
+6 mW each. The sign-off configuration is ``signoff/polaris_das_lowpower.toml``,
+and its settings are in ``lowpower/lowpower.mk``. Its ECO revision is not
+built.
+
+Where the power goes. The base's sign-off power run on the design's own
+workload (run P0 in ``runs/lowpower.rst``) gives 129.43 mW. 48.0 mW of it
+are the eight SRAMs at 6 mW each, which no design change moves.
+
+============================  ========  ==========================================
+Group                          mW        Note
+============================  ========  ==========================================
+SRAMs, from their typical      29.48     2.080 a port of a 512x32 macro and 1.444
+view                                     a port of a 256x32 macro, charged at
+                                         every edge of ``clk0`` and ``clk1``
+                                         whatever the chip selects say
+Clock network                  12.88     1,351 cells of the ``clk`` and ``pclk``
+                                         trees
+Registers                      27.46     8,300 flops, all on the free clock but
+                                         the coefficient words and accumulators
+Combinational logic            11.61
+SRAMs at 6 mW each             48.00     fixed
+Total                          129.43
+============================  ========  ==========================================
+
+The two ports of a macro have the same clock-pin energy in the typical
+view, so each port carries half of the macro's view power.
+
+Budget. Each change below is estimated from run P0 and the duty of its
+clock on the workload.
+
+===========================================  ==========  ==========================
+Change                                        Saves, mW   Basis
+===========================================  ==========  ==========================
+Port 1 of D2, D3 and U0 to U4 gated, open     13.29       2 x 1.444 + 5 x 2.080, no
+only in reset                                             edge after reset
+Port 0 of U0 to U4 gated to its selects       10.28       5 x 2.080, less U0's two
+                                                          edges a channel
+Port 0 of D2 and D3 gated to its selects      2.17        2 x 1.444 x 3/4, two
+                                                          edges a bin of 8 cycles
+Register banks behind gates                   3 to 6      clock-pin power of the
+                                                          gated flops and their
+                                                          leaf nets
+Gate cells on the free clock                  -0.5        about 40 latch-based gates
+===========================================  ==========  ==========================
+
+The estimate is 129.43 - 25.7 - (3 to 6) + 0.5, about 98 to 101 mW, which
+leaves 4 to 7 mW under the goal for what the estimate misses. The SRAM
+figures rest on their typical view and are estimates.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the ``clock_gate`` wrapper, a latch-based ``sdlclkp`` with
+``scan_en`` on its test enable, so every gate is open in scan shift and
+follows its functional enable in capture, where the enable logic is then
+tested. The release's 23 gates move from ``test_mode`` to ``scan_en`` too,
+and ``test_mode`` keeps only its job at the reset synchronizers. A gate's
+enable is formed from flops of the gate's own clock domain, synchronizer
+outputs included, never from the other domain, straight from a port or
+from a macro output, and it covers every condition in which its flops
+change. The gated flops load on every gated edge, so the load multiplexers
+that the gates replace are removed (the netlist's enable flops fall from
+1,072 to 75). The revision's RTL has 95 gates, and 6,060 of its 8,309
+flops stand behind one.
+
+Duty is the share of ``clk`` or ``pclk`` edges that the gate passes in the
+workload run after its first reset (16,558 ``clk`` and 11,039 ``pclk``
+cycles).
+
+==================================================  ============================  ===========  ========================================  =============
+Gate                                                Clocks                        Flops        Enable                                    Duty
+==================================================  ============================  ===========  ========================================  =============
+D2 and D3 ``g_port0_gated``                         macro ``clk0``                pin          ``mem_write | mem_read``, which drives    22.7%
+                                                                                               ``csb0``
+U0 to U4 ``u_port0_gate``                           macro ``clk0``                pin          the bank's read or write select, which    U0 5.0%, U1
+                                                                                               drives ``csb0``                           to U4 0
+D2, D3, U0 to U4 port 1 gates (7)                   macro ``clk1``, tied          pin          ``clk`` domain in reset (the reset        0 after reset
+                                                                                               synchronizer's second flop)
+D2 and D3 read capture                              ``rd_data``                   32, 18       ``rd0_pending``                           11.1%
+U0 to U4 read capture (5)                           ``rd_data``                   32 each      ``rd_pending``                            U0 2.2%
+Compressor window (release)                         window                        1,460        ``smp_valid``                             98.2%
+Compressor accumulators (release)                   accumulators                  360          ``product_valid``                         98.2%
+Compressor adder tree, levels 1 to 3                partial sums                  160, 88, 44  ``acc_done`` and each level's done        12.0%
+Compressor shift and output                         ``shifted_*``, ``bin_i/q``    46, 32       ``total_done``, ``scaled_done``           12.0%
+D2 bin queue entries (4)                            entry ``k``                   32 each      ``bin_valid`` and write pointer ``k``     3.0%
+Differential phase configuration copy               ``gauge``, ``channels``       20           loading pulse start or ``copy_now``       1 edge
+Differential phase bin stage                        ``bin_*``, ``channel_index``  71           ``bin_live``                              11.6%
+Differential phase sums                             ``laser_sum``, ``sum_re/im``  18, 35, 35   compute stages 3, 6 and 7, 8 and 9        11.1 to 22.2%
+Differential phase normalization and CORDIC input   ``norm_*``, ``cordic_x/y``    33, 40       slot stages 10 and 11                     2.8%
+Differential phase CORDIC stages 0 to 14 (15)       stage registers               44 to 84     the stage's valid flag                    2.8%
+Differential phase result                           ``ch_index``, ``ch_psi``      28           the CORDIC's valid flag                   2.8%
+Unwrap stages 0 to 4 (5)                            issue to output stage         29 to 60     the stage's valid flag                    2.8%
+Output queue entries (8)                            entry ``k``                   44 each      accepted result and write pointer ``k``   0.35%
+Active configuration copy (release)                 active copy                   672          ``smp_load | load_direct``                1 edge
+Pulse, drop and held counters                       counters                      32, 32, 64   ``smp_start``, ``drop_event``,            rare
+                                                                                               ``snap_take``
+Coefficient words (20, release)                     ``pclk``, word ``m``          32 each      write decoded in the setup phase          1 edge
+APB configuration fields                            ``pclk``, five fields         33           write decoded in the setup phase          0.05%
+APB read data                                       ``pclk``, ``apb_prdata``      32           access phase from the pin registers       0.33%
+Counter snapshot                                    ``pclk``, ``snap_*``          64           synchronized acknowledge                  1 edge
+==================================================  ============================  ===========  ========================================  =============
+
+The instance names are in the RTL patch, and the synthesized netlist keeps
+one ``sdlclkp`` for each gate. D1 is written and read every sample and
+keeps the free clock on both ports. The laser CORDIC takes a sample every
+cycle and keeps free stage clocks. The five APB configuration fields share
+one gate, since no field reaches 16 flops, and keep their own address
+enables under it. ``entry_last`` of the output queue, the output registers
+(their load comes from ``phase_ready``), the sticky bits that set without
+an access and every bank below 16 flops stay on the free clocks.
+
+Tied ports. Port 1 of D2, D3 and U0 to U4 is tied deselected (``csb1`` high,
+``addr1`` zero). Its gate is open from the assertion of ``rst_n`` until the
+synchronizer releases the ``clk`` domain, so the macro registers its tied
+chip select at every reset and then rests. The enable comes from the
+synchronizer's flop, not from the ``test_mode`` bypass after it. It changes
+asynchronously only when ``rst_n`` is asserted, and the gate's latch then
+either keeps its 0 while the clock is high or passes the 1 while it is low,
+so no short pulse is formed.
+
+APB writes. The block registers ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr`` and ``apb_pwdata`` at the pins and decodes each access from
+those copies. A write is decoded in its setup phase into ``field_select``
+or ``coef_select``, which is high for exactly the access phase, and the gate
+enable is that flop and the access's write strobe. The fields and words
+load ``apb_pwdata`` at the same ``pclk`` edge as in the base revision, with
+the same two wait states, and a write refused in its access phase opens no
+gate. ``psel_q`` stays out of the setup decode, because the synchronizer
+holds it low for two edges after ``presetn`` and a write whose setup phase
+falls there must still load.
+
+Gated reads. A gated macro keeps its read data from the falling edge of its
+last clock pulse until the capture flop takes it on the next rising edge.
+Every capture register loads on the rising edge right after the selected
+one, from a flop set on the selected edge.
+
+Resets, disable, commit and test. The gates need nothing from the resets
+beyond the flops that form their enables.
+
+====================  ========================================================
+Event                 Effect on the gates
+====================  ========================================================
+``rst_n`` asserted    The event flags, valid chains and memory selects reset,
+                      so every ``clk`` gate built on them closes. The tied-port
+                      gates open until the synchronizer releases the domain.
+                      Counters and the differential phase's configuration copy
+                      reset asynchronously and need no edge.
+``presetn`` asserted  The setup decodes, pin registers and snapshot state
+                      reset, so the ``pclk`` gates close. The configuration
+                      fields keep their values, as in the base revision.
+Datapath disabled     ``smp_valid`` falls and the window and accumulator gates
+                      close. Each later gate opens only for the slots still in
+                      flight.
+``COMMIT``            The active-copy gate opens for one edge at the next
+                      pulse start, or at once while the datapath is disabled.
+                      The differential phase's copy gate opens when the
+                      loading pulse start reaches it, or on ``copy_now``.
+``scan_en`` at 1      Every gate is open for shift.
+``test_mode`` at 1    No effect on a gate. It bypasses the reset synchronizers.
+====================  ========================================================
+
+Layout
+~~~~~~
+
+The layout is the base's: outline, floorplan, pin order with the exit pins
+centred, corridor, power grid and feed points, and port budgets, taken
+from ``flow/settings.mk`` with the revision's own settings in
+``lowpower/lowpower.mk``. It lays out its own netlist, synthesized from its
+own RTL in ``build/polaris_das_lowpower``. The spare plan is the base's,
+with the compact's scan-family spare flop (``sdfrtp_1`` with its scan
+inputs tied) and the cluster count of the cover alone.
+
+Clock tree. The tree stage builds twelve trial trees (leaf spans of 70 to
+40 um, with an open leaf size and with six or eight sinks a leaf), each
+with the gates copied by the builder so that each copy drives a leaf
+cluster in place of a leaf buffer. Of the trials under the stop it keeps
+the one with the least clock-network capacitance, the pins' capacitance
+and the nets' spanning length at the clock layer's capacitance. The stop
+was meant to be 3.2 ns at ss, which keeps room for the growth from
+routing and extraction against the 3.5 ns limit. No trial of the gated
+netlist came under it, because the builder balances the whole tree to the
+gated branches, so the revision's stop is 3.4 ns and the miss is listed as
+open. The runs are in ``runs/lowpower.rst``.
+
+Macro clock edges on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An open clock gate, or a tied port that is still clocked, changes no output,
+so no function test can find it. The macro clock pins are judged instead by
+the rising edges that they see over the testbench's workload run
+(``+test=workload``). A gated port must see exactly the cycles in which its
+chip select is active, a tied port at least one edge while the ``clk``
+domain is in reset and none after it, and D1, which keeps a free clock on
+both ports, every cycle. ``make lowpower-edges`` counts the edges at all 16
+pins on the revision's RTL, ``make lowpower-edges-netlist`` does the same
+on a netlist, and both read their expected figures from the table below, so
+you change a figure here and nowhere else.
+
+The count starts at the third rising edge of ``clk`` after ``rst_n`` is
+released and ends with the run. The reset synchronizer releases the ``clk``
+domain at the second edge, and a tied port's gate may still pass that edge.
+The edges from the assertion of ``rst_n`` up to that point are counted
+apart, and a tied port without one has never registered its chip select.
+Beside the edges, the check counts the cycles in which each chip select is
+active, sampled in mid-cycle, and a gated port must match the table in both.
+
+The workload loads one set while the datapath is disabled and then streams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - ``GAUGE``, ``CHANNELS``
+     - 16, 96
+   * - pulses *P*, back to back
+     - 5, each of ``CHANNELS`` x 32 = 3,072 samples
+   * - samples outside a pulse
+     - 300 before the first pulse and 600 after the last
+
+A sample outside a pulse forms no bin. Each pulse runs to the end of its
+last channel, so it completes 4 x ``CHANNELS`` = 384 bins and computes the
+channels ``ceil(GAUGE/4)`` = 4 to 95, that is *C* = ``CHANNELS`` -
+``ceil(GAUGE/4)`` = 92 channels of 4 bins.
+
+* D2 and D3 share one request. Every bin is written once, and every bin of
+  a computed channel first reads its partner once, in the cycle after the
+  bin completes, one cycle ahead of the write. Each macro is therefore
+  selected in *P* (4 ``CHANNELS`` + 4 *C*) = 5 x (384 + 368) = 3,760
+  cycles.
+* The computed channels all lie in U0 (``c[11:9]`` = 0). Each is written
+  once in every pulse and read once in every pulse but the first, because
+  the first pulse after the datapath becomes active clears the high-water
+  mark. U0 is selected in (2 *P* - 1) *C* = 9 x 92 = 828 cycles, and U1 to
+  U4 in none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Pin
+     - Clock
+     - Rising edges
+   * - D1
+     - ``u_laser_delay.u_sram.u_macro``
+     - ``clk0``
+     - free
+     - every cycle
+   * - D1
+     - ``u_laser_delay.u_sram.u_macro``
+     - ``clk1``
+     - free
+     - every cycle
+   * - D2
+     - ``u_diff_phase.u_bin_delay.u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 3,760
+   * - D2
+     - ``u_diff_phase.u_bin_delay.u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - D3
+     - ``u_diff_phase.u_bin_laser_delay.u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 3,760
+   * - D3
+     - ``u_diff_phase.u_bin_laser_delay.u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - U0
+     - ``u_phase_unwrap.g_bank[0].u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 828
+   * - U0
+     - ``u_phase_unwrap.g_bank[0].u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - U1
+     - ``u_phase_unwrap.g_bank[1].u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 0
+   * - U1
+     - ``u_phase_unwrap.g_bank[1].u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - U2
+     - ``u_phase_unwrap.g_bank[2].u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 0
+   * - U2
+     - ``u_phase_unwrap.g_bank[2].u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - U3
+     - ``u_phase_unwrap.g_bank[3].u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 0
+   * - U3
+     - ``u_phase_unwrap.g_bank[3].u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0
+   * - U4
+     - ``u_phase_unwrap.g_bank[4].u_sram.u_macro``
+     - ``clk0``
+     - gated
+     - 0
+   * - U4
+     - ``u_phase_unwrap.g_bank[4].u_sram.u_macro``
+     - ``clk1``
+     - tied
+     - 0

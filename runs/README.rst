@@ -509,3 +509,9 @@ Records
   sign-off (runs C1 to C4), with its area and power against the base's.
   ``compact_route.png`` shows run C4's layout and ``spares_compact.svg``
   its spare clusters.
+* ``compact.rst`` (last section): where the compact's global-route overflow
+  stands and why its wire grew, read on its released layout, with
+  ``compact_congestion.png``.
+* ``lowpower.rst``: the low-power revision, from the base's power by unit
+  and group (run P0) through its clock-tree runs (L1 to L8) to its sign-off
+  and power (run P1). ``lowpower_route.png`` shows run L8's layout.
