@@ -148,6 +148,14 @@ pins against the 0.2 ns bound. The tree is L7's, at 3.268 ns and 80.96 pF
 at the stage, and the worst SRAM input slew is now 0.165 ns (12 gates
 changed). L8 is the released layout.
 
+Global routing of run L8 ended with 95 overflowing tracks on 84 gcell
+edges, none short of tracks (65 of them on met2), against 28 on 21 edges in
+the base, and detailed routing left no violation. The setup and hold
+checks of the clock gates are timed with the rest at every corner in the
+sign-off's slack group, and the worst setup path at ss ends in the
+compressor's product stage (+0.814 ns at sign-off). The congestion map of
+L8 was not drawn; the overflow was read from the router's report alone.
+
 Sign-off of run L8 (run P1)
 ---------------------------
 

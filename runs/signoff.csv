@@ -56,6 +56,20 @@ polaris_das_eco,setup_slack_ns,0.700679
 polaris_das_eco,synth_cells,23965
 polaris_das_eco,timed_endpoints,37556
 polaris_das_eco,wire_length_um,2.21273e+06
+polaris_das_lowpower,bench_cycles_per_channel,32
+polaris_das_lowpower,cell_area_um2,418341
+polaris_das_lowpower,core_area_um2,5.22871e+06
+polaris_das_lowpower,die_area_um2,5.33278e+06
+polaris_das_lowpower,excepted_endpoints,3012
+polaris_das_lowpower,exceptions,16
+polaris_das_lowpower,hold_slack_ns,0.090869
+polaris_das_lowpower,max_delays_ns,89.333
+polaris_das_lowpower,period_ns,13.333
+polaris_das_lowpower,power_mw,95.9745
+polaris_das_lowpower,setup_slack_ns,0.813931
+polaris_das_lowpower,synth_cells,24294
+polaris_das_lowpower,timed_endpoints,37273
+polaris_das_lowpower,wire_length_um,2.1712e+06
 polaris_das_metal,bench_cycles_per_channel,32
 polaris_das_metal,cell_area_um2,410825
 polaris_das_metal,core_area_um2,5.22871e+06
