@@ -86,7 +86,7 @@ sim:
 # Synthesis
 synth: $(NETLIST)
 
-$(KEYS)/synth.key: $(SDC) FORCE
+$(KEYS)/synth.key: $(SDC) $(RTL) FORCE
 	$(call update_key,$(DESIGN_JSON) $(RTL) $(SDC) $(SYNTH_FILES) tools/tools.mk,$(SYNTH_READS))
 
 # A derivative lays out the base's netlist, whose synthesis folder it copies
