@@ -832,7 +832,9 @@ benches) leaves three survivors of 30. The ``lp_valid`` mutant above is one.
   the datapath is disabled, and no test was written for it in this
   release. It stays open.
 
-At ``--release`` only the locked testbench counts, and it also misses the
+At ``--release`` only the locked testbench counts. It also misses the
 three mutants that ``tb/lowpower_tb.sv`` was written for (U2 never
 selected, a read-data bit of U3 inverted, the snapshot gate's state
-inverted), so the release figure is 80.0% against the 85% bar.
+inverted) and two in the ``ALERTS`` register that the ``ALERTS`` bench
+catches, so the release run gives 23 of 30 (76.7%) against the 85% bar and
+fails the revision on mutants alone.

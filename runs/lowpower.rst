@@ -174,6 +174,11 @@ Every group passed. The record failed only because this run was made
 without ``--record``, before ``runs/signoff.csv`` had the revision's row;
 the release run records it. Setup is +0.814 ns at ss and hold +0.091 ns.
 
+Run P2 repeated that sign-off with ``--record`` at commit 82a0e86 and gave
+SIGNOFF PASS (29 passed), writing the revision's row of
+``runs/signoff.csv``. The release's run 12b rebuilt L8 from an empty folder
+at commit b89c2fc to the same fingerprint and sign-off row.
+
 Power before and after. Run P0 is the base and run P1 the revision, on the
 same workload at tt, summed by ``scripts/power_table.py``.
 
