@@ -153,8 +153,8 @@ edges, none short of tracks (65 of them on met2), against 28 on 21 edges in
 the base, and detailed routing left no violation. The setup and hold
 checks of the clock gates are timed with the rest at every corner in the
 sign-off's slack group, and the worst setup path at ss ends in the
-compressor's product stage (+0.814 ns at sign-off). The congestion map of
-L8 was not drawn; the overflow was read from the router's report alone.
+compressor's product stage (+0.814 ns at sign-off). Where the overflow
+stands is read in *Congestion of run L8* below.
 
 Sign-off of run L8 (run P1)
 ---------------------------
@@ -268,3 +268,110 @@ so did the views with their failing cases, the edge check on the final
 netlist, the ``ALERTS`` bench and the unwrap-bank bench on the RTL and the
 final netlist, and every failing case. The spare cover needed 47 clusters
 of 13 (611 cells), drawn in ``spares_lowpower.svg``.
+
+Congestion of run L8 (runs C-L8 and C-B)
+----------------------------------------
+
+Run L8 was rebuilt at commit c0b4edd with ``make lowpower
+LOWPOWER_TARGET="gds views pins"``, and ``scripts/fingerprint.py`` found its
+final layout equal to ``runs/fingerprints/lowpower.txt``. The base was built
+to the tree stage at the same commit. A separate router
+run repeated the route stage's first global route on each ``3_cts.odb``,
+with the stage's padding, layer adjustments and both modes, and listed the
+nets and cells of the same database: run C-L8 for the revision and run C-B
+for the base. They ended on the route stage's totals, 95 tracks on 84 gcell
+edges for L8 (its congestion report, byte for byte) and 28 on 21 for the
+base, every edge with free tracks.
+
+==============================================  ====  ====  ====  ====  ============  ===========
+Region (gcells by their centres)                met1  met2  met3  met4  C-L8 (edges)  C-B (edges)
+==============================================  ====  ====  ====  ====  ============  ===========
+middle band west of the corridor                3     27    1     6     37 (37)       0
+compressor region                               4     25    0     1     30 (23)       3 (3)
+entry corridor, U2 to U3                        1     12    0     1     14 (14)       9 (9)
+50 um either side of the corridor, middle band  8     0     3     0     11 (7)        9 (5)
+corridor in the middle band                     1     1     1     0     3 (3)         7 (4)
+all                                             17    65    5     8     95 (84)       28 (21)
+==============================================  ====  ====  ====  ====  ============  ===========
+
+``lowpower_congestion.png`` is run C-L8's map over the macros, drawn as the
+compact's, from 100% of a direction's tracks (purple) to 130% (red).
+
+.. image:: lowpower_congestion.png
+
+Overflow. Of the 95 tracks, 67 stand in one patch (x 886 to 1,135 um, y 631
+to 742 um) across the compressor region's south edge at y 726.24 um, 52 of
+them on met2, against 3 along the same edge in the base. The router rates
+its tightest area, inside the patch, at 101% (the base's, at the patch's
+east end, at 97%). The other 28
+lie in and beside the entry corridor, against 25 in the base and for the
+base's reason: all 129 thru_in port buffers stand above the south row, and
+the corridor at y 214 um uses 435 of 435 met2 and 210 of 218 met4 tracks.
+
+Below, a net counts once in each of the patch's 45 overflowing met2 gcells
+that its global route runs through on met2, and the base on the same gcells.
+
+======================================================  =====  =====
+Nets on the patch's overflowing met2 gcells             C-B    C-L8
+======================================================  =====  =====
+met2 usage, tracks of 675                               602    727
+coefficient words (``g_coef``, ``act_coef``)            246    347
+other signal nets, mostly the compressor's              115    114
+clock nets behind the gates and gate copies             16     19
+tree clock nets and gate enables                        3      14
+scan enable                                             21     15
+SRAM clock-pin gates, SRAM pin buffers, port buffers    0      0
+======================================================  =====  =====
+
+Nets. The coefficient words make 101 of the 108 more nets, and the clock
+nets and gate enables 14. The 265 by 130 um around the patch holds 78 clock
+gates (66 of them copies) against the base's 8, in place of leaf buffers
+(94 clock buffers against 150), and its cells fill 57% of it against 54%. No
+net of the 14 SRAM clock-pin gates or the 324 SRAM pin buffers runs along an
+overflowing gcell, and the port buffers' nets stand only in the corridor.
+
+Cause. The coefficient words run north across the compressor region's south
+edge to its products on met2 and met4. Run C-L8 counts 725 crossings over
+the region's width against 706 in run C-B, but 249 of them fall between x
+911 and 1,031 um, against 129. The revision's placement put both register
+files further west and closer together. The 640 ``act_coef`` flops have a
+median x of 1,013 um, 80% of them between 860 and 1,184 um, against 1,071
+um and 874 to 1,231 um in the base, and ``g_coef`` moved alike (1,012
+against 1,063 um). The tree stage moved 122 of these 1,280 flops by 5.1 um
+at most, so the placement set them.
+
+Fix. A next revision would change the following, in this order.
+
+* Give ``u_config_sync.act_coef`` and ``u_apb_regs.g_coef`` a placement
+  region below the compressor region over the base's span (about 870 to
+  1,230 um), so that the words cross the edge as spread as in the base.
+* Place the revision routability-driven, which pads the cells in gcells
+  that the placer's route estimate finds full, and check the tree stage's
+  3.4 ns stop on that placement.
+* Leave the gates and their copies as they are, and take the compact's
+  proposal for the thru_in port buffers in the entry corridor.
+
+Not checked. No change was tried. The congestion was read on the first
+global route, before the repairs and the incremental route (89 tracks on 77
+edges in run L8). Nets were listed on ``3_cts.odb``, not on the routed
+database as for the compact, since the base was built to the tree stage
+only, so no routed wire was compared. Why the placer moved the files was not
+traced, and timing, power and sign-off were not run again.
+
+The commands, with ``$(PNR_FLOW)`` and ``$(PICTURE)`` of ``tools/tools.mk``
+at 4 threads and the PDK and flow paths as the Makefile exports them. The
+router run at the flow's 8 threads wrote the same gcells, guides and report.
+
+.. code-block:: text
+
+   make cts THREADS=4
+   BUILD=build/polaris_das_lowpower CONGESTION_DIR=build/polaris_das_lowpower/congestion \
+     SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc FLOW_THREADS=4 \
+     $(PNR_FLOW) scripts/route_congestion.tcl
+   BUILD=build/polaris_das_lowpower WIRE_DB=build/polaris_das_lowpower/3_cts.odb \
+     CONGESTION_DIR=build/polaris_das_lowpower/congestion THREADS=4 FLOW_THREADS=4 \
+     $(PNR_FLOW) scripts/net_wire.tcl
+   (the same two with build/polaris_das for the base)
+   python3 scripts/congestion_summary.py build/polaris_das build/polaris_das_lowpower --name low-power
+   DEF=build/polaris_das_lowpower/3_cts.def GCELLS=build/polaris_das_lowpower/congestion/gcells.csv \
+     IMAGE=runs/lowpower_congestion.png IMAGE_WIDTH=800 $(PICTURE) scripts/congestion_image.tcl

@@ -30,6 +30,11 @@ PORT_GROUPS = (
 RENAMED = re.compile(r"^(net\d+|antnet\d+|clknet_|sram_pin_net_|port_logic_)")
 GCELL = 6.9
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_")
+# Parts of the global routes, with the clock gates and their copies apart
+PARTS = ("coefficient words", "clock behind clock gates", "clock behind SRAM clock-pin gates", "clock tree",
+         "clock gate enables", "scan enable", "SRAM pin buffers", "ports and port buffers", "through-bus", "other signal")
+SRAM_GATE = re.compile(r"u_sram[._](g_port\d_\w+|u_port\d_gate)[._]")
+SCAN_PORTS = ("port scan_en", "port test_mode")
 
 
 def report(message):
@@ -58,6 +63,8 @@ class Layout:
                 fail(f"{self.folder / name} is missing; run the router session scripts first")
         self.read_floorplan()
         self.read_nets()
+        self.masters = {row["cell"]: row["master"] for row in csv.DictReader(open(self.folder / "cells.csv"))}
+        self.routed = any(any(net["wire"]) for net in self.nets.values())
 
     def read_floorplan(self):
         self.macros = {}
@@ -124,6 +131,48 @@ class Layout:
         x1, _, x2, _ = net["box"]
         return x1 < self.corridor[0] and x2 > self.corridor[2]
 
+    def part(self, name):
+        net = self.nets.get(name)
+        if net is None:
+            return "other signal"
+        origin = net["origin"]
+        if net["kind"] == "clock":
+            if "dlclkp" in self.masters.get(origin, ""):
+                return "clock behind SRAM clock-pin gates" if SRAM_GATE.search(origin) else "clock behind clock gates"
+            return "clock tree"
+        if int(net.get("gates") or 0) > 0:
+            return "clock gate enables"
+        if origin in SCAN_PORTS:
+            return "scan enable"
+        if name.startswith("sram_pin_net_"):
+            return "SRAM pin buffers"
+        if COEFFICIENTS.match(origin):
+            return "coefficient words"
+        if net["port"]:
+            return "ports and port buffers"
+        return "through-bus" if net["kind"] == "bus" else "other signal"
+
+    def read_guides(self):
+        # Keep each guide that runs along its layer over two gcells or more
+        self.runs = collections.defaultdict(set)
+        for net, layer, box in read_guide_boxes(self):
+            x1, y1, x2, y2 = (round(value / GCELL) for value in box)
+            if (x2 - x1 if DIRECTIONS[layer] == "H" else y2 - y1) < 2:
+                continue
+            for i in range(x1, x2):
+                for j in range(y1, y2):
+                    self.runs[layer, i, j].add(net)
+
+
+def read_guide_boxes(layout):
+    net = None
+    for line in open(layout.folder / "route.guide"):
+        fields = line.split()
+        if len(fields) == 1 and fields[0] not in "()":
+            net = fields[0]
+        elif len(fields) == 5 and fields[4] in LAYERS:
+            yield net, fields[4], tuple(int(value) / 1000.0 for value in fields[:4])
+
 
 def area(box):
     return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
@@ -143,6 +192,31 @@ def half_perimeter(box):
 
 def millimetres(value):
     return f"{value / 1000.0:,.1f}"
+
+
+def read_gcells(layout):
+    return {(row["layer"], int(row["x"]), int(row["y"])): row for row in csv.DictReader(open(layout.folder / "gcells.csv"))}
+
+
+def parts_on_overflow(layouts, derivative):
+    # Count the nets along each overflowing gcell of the derivative, and the base's on the same gcells
+    gcells = {name: read_gcells(layout) for name, layout in layouts.items()}
+    for layout in layouts.values():
+        layout.read_guides()
+    table = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
+    for key, row in gcells[derivative].items():
+        if float(row["usage"]) <= float(row["capacity"]):
+            continue
+        region = layouts[derivative].region(float(row["x_um"]) + GCELL / 2.0, float(row["y_um"]) + GCELL / 2.0)
+        for name, layout in layouts.items():
+            same = gcells[name][key]
+            counts = table[region, key[0]][name]
+            counts["gcells"] += 1
+            counts["capacity"] += float(same["capacity"])
+            counts["usage"] += float(same["usage"])
+            for net in layout.runs[key]:
+                counts[layout.part(net)] += 1
+    return table
 
 
 def overflow_by_region(layout):
@@ -214,11 +288,13 @@ def wire_by_kind(layout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="build folder of the base layout")
-    parser.add_argument("compact", help="build folder of the compact layout")
+    parser.add_argument("derivative", help="build folder of the derivative layout")
+    parser.add_argument("--name", default="compact", help="derivative's name in the report")
     parser.add_argument("--grown", type=int, default=10, help="nets of most growth to list")
     args = parser.parse_args()
 
-    layouts = {"base": Layout(args.base), "compact": Layout(args.compact)}
+    derivative = args.name
+    layouts = {"base": Layout(args.base), derivative: Layout(args.derivative)}
     for name, layout in layouts.items():
         report(f"{name}: {layout.folder}, corridor {layout.corridor[0]:.2f} to {layout.corridor[2]:.2f} um, "
                f"middle band {layout.band[0]:.2f} to {layout.band[1]:.2f} um")
@@ -227,8 +303,39 @@ def main():
     totals = {}
     for name, layout in layouts.items():
         totals[name] = print_overflow(name, overflow_by_region(layout))
-    if sum(totals["compact"][layer] for layer in LAYERS) <= 0:
-        fail("the compact's gcells show no overflow, so the file is not the router's")
+    if sum(totals[derivative][layer] for layer in LAYERS) <= 0:
+        fail(f"the {derivative}'s gcells show no overflow, so the file is not the router's")
+
+    # Sort the nets along the derivative's overflowing gcells into parts
+    table = parts_on_overflow(layouts, derivative)
+    report(f"nets along the {derivative}'s overflowing gcells by part, and the base's on the same gcells")
+    for region, layer in sorted(table, key=lambda key: (-table[key][derivative]["gcells"], key)):
+        for name in layouts:
+            counts = table[region, layer][name]
+            cells = ", ".join(f"{part} {counts[part]}" for part in PARTS if counts[part])
+            report(f"  {region:48s} {layer} {name:9s} {counts['gcells']:3d} gcells, usage {counts['usage']:.0f} "
+                   f"of {counts['capacity']:.0f}; {cells}")
+    for name in layouts:
+        counts = collections.Counter()
+        for key in table:
+            counts.update(table[key][name])
+        cells = ", ".join(f"{part} {counts[part]}" for part in PARTS if counts[part])
+        report(f"  {'all':48s}      {name:9s} {counts['gcells']:3d} gcells, usage {counts['usage']:.0f} "
+               f"of {counts['capacity']:.0f}; {cells}")
+
+    # Count the vertical routes across the compressor region's south edge
+    report("nets on met2 and met4 across the compressor region's south edge, coefficient words / others, by 60 um column")
+    for name, layout in layouts.items():
+        columns = collections.defaultdict(collections.Counter)
+        seen = set()
+        x1, south, x2, _ = layout.compressor
+        for net, layer, box in read_guide_boxes(layout):
+            column = int((box[0] - x1) // 60.0)
+            if layer in ("met2", "met4") and box[1] < south < box[3] and x1 <= box[0] < x2 and (net, layer, column) not in seen:
+                seen.add((net, layer, column))
+                columns[column][layout.part(net) == "coefficient words"] += 1
+        cells = " ".join(f"{x1 + 60.0 * column:.0f}:{columns[column][True]}/{columns[column][False]}" for column in sorted(columns))
+        report(f"  {name}: {sum(each[True] for each in columns.values())} / {sum(each[False] for each in columns.values())}; {cells}")
 
     # Name the nets on the crowded edges around the corridor in the middle band
     for name, layout in layouts.items():
@@ -262,12 +369,53 @@ def main():
         inputs = [net for net in layout.nets.values() if net["port"].startswith("thru_in") and net["net"] == net["port"]]
         above = [net for net in inputs if net["box"][3] > layout.band[0]]
         mean = sum(net["box"][3] for net in inputs) / max(len(inputs), 1)
+        wire = f", {millimetres(sum(sum(net['wire']) for net in inputs))} mm to the buffers" if layout.routed else ""
         report(f"{name}: {len(above)} of {len(inputs)} through-bus inputs reach their port buffer above the south row "
-               f"(mean y {mean:.0f} um), {millimetres(sum(sum(net['wire']) for net in inputs))} mm to the buffers")
+               f"(mean y {mean:.0f} um){wire}")
+
+    # Place the register files against the corridor
+    for name, layout in layouts.items():
+        counts = {module: collections.Counter() for module in MODULES}
+        used = collections.Counter()
+        rows = list(csv.DictReader(open(layout.folder / "cells.csv")))
+        for row in rows:
+            x = float(row["x"])
+            side = "west" if x < layout.corridor[0] else ("east" if x > layout.corridor[2] else "in")
+            module = row["cell"].split(".", 1)[0]
+            if module in counts:
+                counts[module][side] += 1
+                counts[module]["area"] += float(row["width"]) * float(row["height"])
+            if not PHYSICAL.search(row["master"]) and float(row["width"]) < 100.0:
+                middle = (float(row["x"]) + float(row["width"]) / 2.0, float(row["y"]) + float(row["height"]) / 2.0)
+                if layout.band[0] < middle[1] < layout.band[1] and not inside(middle, layout.compressor):
+                    used[side] += float(row["width"]) * float(row["height"])
+        spread = []
+        for prefix in ("u_config_sync.act_coef", "u_apb_regs.g_coef"):
+            xs = sorted(float(row["x"]) for row in rows if row["cell"].startswith(prefix) and "df" in row["master"])
+            if xs:
+                spread.append(f"{prefix} {len(xs)} flops, x median {xs[len(xs) // 2]:.0f} um, "
+                              f"10% {xs[len(xs) // 10]:.0f}, 90% {xs[len(xs) * 9 // 10]:.0f}")
+        report(f"{name}: coefficient flops: {'; '.join(spread)}")
+        cells = "; ".join(f"{module} {counts[module]['west']} west, {counts[module]['in']} in, {counts[module]['east']} east "
+                          f"({counts[module]['area']:,.0f} um2)" for module in MODULES)
+        report(f"{name}: cells by side of the corridor: {cells}")
+        west = (layout.core[0], layout.band[0], layout.corridor[0], layout.band[1])
+        east = (layout.corridor[2], layout.band[0], layout.core[2], layout.band[1])
+        for side, box in (("west", west), ("east", east)):
+            free = area(box) - sum(overlap(box, macro) for macro in layout.macros.values()) - overlap(box, layout.compressor)
+            report(f"{name}: middle band {side} of the corridor, outside the compressor region: "
+                   f"{used[side]:,.0f} um2 of cells on {free:,.0f} um2, {used[side] / free:.1%}")
+
+    # Leave out the wire where a layout is not routed
+    unrouted = [name for name, layout in layouts.items() if not layout.routed]
+    if unrouted:
+        report(f"{', '.join(unrouted)}: no routed wire in the database read, so the wire figures are left out")
+        report("done")
+        return
 
     # Compare the wire by kind and layer
     measured = {name: wire_by_kind(layout) for name, layout in layouts.items()}
-    report("wire in mm by kind and layer, base against compact")
+    report(f"wire in mm by kind and layer, base against {derivative}")
     for kind in KINDS + ("all",):
         for index, layer in enumerate(LAYERS + ("all",)):
             values = []
@@ -317,38 +465,13 @@ def main():
             else:
                 part = "other signal nets"
             parts[name][part] += sum(net["wire"])
-    report("wire in mm by part, base against compact")
+    report(f"wire in mm by part, base against {derivative}")
     for part in ("coefficient words", "other signal nets across the corridor", "other signal nets", "clock", "bus"):
-        report(f"  {part:40s} {millimetres(parts['base'][part]):>9s} {millimetres(parts['compact'][part]):>9s} "
-               f"{millimetres(parts['compact'][part] - parts['base'][part]):>8s}")
-
-    # Place the register files against the corridor
-    for name, layout in layouts.items():
-        counts = {module: collections.Counter() for module in MODULES}
-        used = collections.Counter()
-        for row in csv.DictReader(open(layout.folder / "cells.csv")):
-            x = float(row["x"])
-            side = "west" if x < layout.corridor[0] else ("east" if x > layout.corridor[2] else "in")
-            module = row["cell"].split(".", 1)[0]
-            if module in counts:
-                counts[module][side] += 1
-                counts[module]["area"] += float(row["width"]) * float(row["height"])
-            if not PHYSICAL.search(row["master"]) and float(row["width"]) < 100.0:
-                middle = (float(row["x"]) + float(row["width"]) / 2.0, float(row["y"]) + float(row["height"]) / 2.0)
-                if layout.band[0] < middle[1] < layout.band[1] and not inside(middle, layout.compressor):
-                    used[side] += float(row["width"]) * float(row["height"])
-        cells = "; ".join(f"{module} {counts[module]['west']} west, {counts[module]['in']} in, {counts[module]['east']} east "
-                          f"({counts[module]['area']:,.0f} um2)" for module in MODULES)
-        report(f"{name}: cells by side of the corridor: {cells}")
-        west = (layout.core[0], layout.band[0], layout.corridor[0], layout.band[1])
-        east = (layout.corridor[2], layout.band[0], layout.core[2], layout.band[1])
-        for side, box in (("west", west), ("east", east)):
-            free = area(box) - sum(overlap(box, macro) for macro in layout.macros.values()) - overlap(box, layout.compressor)
-            report(f"{name}: middle band {side} of the corridor, outside the compressor region: "
-                   f"{used[side]:,.0f} um2 of cells on {free:,.0f} um2, {used[side] / free:.1%}")
+        report(f"  {part:40s} {millimetres(parts['base'][part]):>9s} {millimetres(parts[derivative][part]):>9s} "
+               f"{millimetres(parts[derivative][part] - parts['base'][part]):>8s}")
 
     # Compare the wire of the port nets
-    report("wire in mm of the nets at each port group and its buffers, base against compact")
+    report(f"wire in mm of the nets at each port group and its buffers, base against {derivative}")
     for group, pattern in PORT_GROUPS:
         values = []
         for layout in layouts.values():
@@ -356,16 +479,16 @@ def main():
         report(f"  {group:16s} {millimetres(values[0]):>7s} {millimetres(values[1]):>7s} {millimetres(values[1] - values[0]):>7s}")
 
     # List the nets that grew most
-    base, compact = layouts["base"].nets, layouts["compact"].nets
+    base, other = layouts["base"].nets, layouts[derivative].nets
     growth = []
     for name, net in base.items():
-        if name in compact and not RENAMED.match(name):
-            growth.append((sum(compact[name]["wire"]) - sum(net["wire"]), name))
+        if name in other and not RENAMED.match(name):
+            growth.append((sum(other[name]["wire"]) - sum(net["wire"]), name))
     growth.sort(reverse=True)
     report(f"nets of most growth, of {len(growth)} that keep their names")
     for _, name in growth[:args.grown]:
-        box = compact[name]["box"]
-        report(f"  {name:40s} {sum(base[name]['wire']):7.1f} to {sum(compact[name]['wire']):7.1f} um, "
+        box = other[name]["box"]
+        report(f"  {name:40s} {sum(base[name]['wire']):7.1f} to {sum(other[name]['wire']):7.1f} um, "
                f"pins from ({box[0]:.0f}, {box[1]:.0f}) to ({box[2]:.0f}, {box[3]:.0f}) um")
     report("done")
 

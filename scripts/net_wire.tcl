@@ -95,9 +95,9 @@ proc net_origin {net} {
   return ""
 }
 
-# Write each net's kind, port, origin, pins and pin box
+# Write each net's kind, port, origin, pins, pin box and clock gate enables
 set sink [open $out/nets.csv w]
-puts $sink "net,kind,port,origin,pins,x1,y1,x2,y2"
+puts $sink "net,kind,port,origin,pins,x1,y1,x2,y2,gates"
 set names {}
 set clocks 0
 foreach net [$block getNets] {
@@ -119,9 +119,13 @@ foreach net [$block getNets] {
     set port [$bterm getName]
   }
   set points {}
+  set gates 0
   foreach iterm [$net getITerms] {
     if {[info exists served([[$iterm getInst] getName])]} {
       set port $served([[$iterm getInst] getName])
+    }
+    if {[[$iterm getMTerm] getName] eq "GATE" && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
     }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -140,8 +144,8 @@ foreach net [$block getNets] {
   set x2 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
   set y1 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
   set y2 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
-  puts $sink [format "%s,%s,%s,%s,%d,%.2f,%.2f,%.2f,%.2f" $name $kind $port [net_origin $net] [llength $points] \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  puts $sink [format "%s,%s,%s,%s,%d,%.2f,%.2f,%.2f,%.2f,%d" $name $kind $port [net_origin $net] [llength $points] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] $gates]
 }
 close $sink
 puts "wire: [llength $names] nets, $clocks of them clock nets, in $out/nets.csv"
