@@ -30,7 +30,7 @@ SHELL := bash
         signoff ci clean compact compact-checks compact-port-slack compact-early grade90 grade90-checks check-grade90-sdc check-grade90-sdc-case grade90-port-slack \
         check-spares check-spares-eco check-spares-case check-fingerprint check-fingerprint-eco check-fingerprint-case record-fingerprints \
         metal-rtl metal-synth metal metal-layout check-metal-views check-metal-clock-tree scan-shift-metal reset-x-metal \
-        sram-slew-metal metal-port-slack alerts-sim-metal metal-image lowpower lowpower-checks lowpower-early lowpower-port-slack lowpower-rtl lowpower-sim lowpower-alerts-sim FORCE
+        sram-slew-metal metal-port-slack alerts-sim-metal metal-image bench-case lowpower lowpower-checks lowpower-early lowpower-port-slack lowpower-rtl lowpower-sim lowpower-alerts-sim FORCE
 
 all: place
 
@@ -81,6 +81,48 @@ sim:
 	    tail -20 $(LOGS)/sim/$$name.log; echo "sim: $$name FAILED"; failed=1; \
 	  fi; \
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
+	exit $$failed
+
+# Failing cases of the design's bench
+# Each is a copy of rtl/ with one fault, the run that must fail on it and the
+# bench case that must report the failure. The bench's other new cases are
+# seen failing on the mutants that they answer, in the mutation report.
+BENCH_CASES := busy_compressor_only
+BENCH_CASE_RUN_busy_compressor_only := +test=reconfig
+BENCH_CASE_NAME_busy_compressor_only := commit loads after the last bins, datapath disabled
+BENCH_CASE_DIR = $(BUILD)/bench_case
+
+# A case counts only if the simulator finishes, the bench fails, and every
+# failing bench case is the one named. A watchdog or a bench fault does not
+# count.
+bench-case:
+	@failed=0; \
+	while IFS=: read -r patch run expected; do \
+	  [ -n "$$patch" ] || continue; \
+	  echo "$@: tests/cases/$$patch.patch, $$run"; \
+	  log=$(BENCH_CASE_DIR)/$$patch.log; \
+	  rm -rf $(BENCH_CASE_DIR)/rtl && mkdir -p $(BENCH_CASE_DIR); \
+	  cp -r rtl $(BENCH_CASE_DIR)/rtl; \
+	  if ! patch -s -p1 -d $(BENCH_CASE_DIR) < tests/cases/$$patch.patch; then \
+	    echo "$@: $$patch did not apply"; failed=1; continue; \
+	  fi; \
+	  if ! $(call SIM,$(BENCH_TOP),$(patsubst rtl/%,$(BENCH_CASE_DIR)/rtl/%,$(RTL)) $(MODELS) $(BENCH_FILES) $$run +period_ns=$(PERIOD)) > $$log 2>&1 \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    tail -20 $$log; echo "$@: the simulator stopped, log in $$log"; failed=1; continue; \
+	  fi; \
+	  if grep -q '^BENCH PASS' $$log; then \
+	    echo "$@: the bench passed $$patch, log in $$log"; failed=1; continue; \
+	  fi; \
+	  if ! grep -q 'BENCH FAIL' $$log || grep -q '\(bench:\|watchdog\)' $$log; then \
+	    tail -20 $$log; echo "$@: the run did not end in a failing case, log in $$log"; failed=1; continue; \
+	  fi; \
+	  grep -m 3 '^ERROR: \|%Error: ' $$log || true; \
+	  if grep 'case .*: done, FAIL' $$log | grep -vqF "case $$expected: done, FAIL" \
+	     || ! grep -qF "case $$expected: done, FAIL" $$log; then \
+	    echo "$@: the failing cases are not $$expected alone, log in $$log"; failed=1; continue; \
+	  fi; \
+	  echo "$@: $$patch failed as it should"; \
+	done < <(printf '%s\n' $(foreach case,$(BENCH_CASES),'$(case):$(BENCH_CASE_RUN_$(case)):$(BENCH_CASE_NAME_$(case))')); \
 	exit $$failed
 
 # Synthesis
@@ -686,6 +728,8 @@ signoff: $(BUILD)/6_final.gds $(NETLIST) $(VIEWS) $(PIN_TABLE) eco
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory CHECK_STAGE=6_final $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: bench-case"; \
+	$(MAKE) --no-print-directory bench-case || failed="$$failed bench-case"; \
 	echo "signoff: ECO revision"; \
 	$(SIGNOFF) --record --out $(SIGNOFF_ECO) $(ECO_CONFIG) || failed="$$failed eco-signoff"; \
 	for step in $(ECO_CHECKS); do \
@@ -856,7 +900,7 @@ function:
 	$(SIGNOFF) $(SIGNOFF_OUT) $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Continuous integration, every step run and the failures listed at the end
-CI_STEPS := function place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
+CI_STEPS := function bench-case place equiv early check-floorplan check-floorplan-case reset-x reset-x-case scan-shift scan-shift-case \
             check-eco-sdc check-eco-sdc-case check-grade90-sdc check-grade90-sdc-case alerts-sim alerts-sim-case compact-early lowpower-early
 
 # The compact's floorplan check, its failing case and its early sign-off on

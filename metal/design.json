@@ -37,7 +37,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+error+limit+1000",
-      "+test=backpressure +verilator+error+limit+1000",
+      "+test=backpressure +alerts +verilator+error+limit+1000",
       "+test=unwrap +verilator+error+limit+1000",
       "+test=limits +verilator+error+limit+1000",
       "+test=reconfig +verilator+error+limit+1000",
@@ -46,7 +46,7 @@
       "+test=reset_apb +verilator+error+limit+1000",
       "+test=laser_noise +verilator+error+limit+1000",
       "+test=thru +verilator+error+limit+1000",
-      "+test=backpressure +seed=2 +verilator+error+limit+1000",
+      "+test=backpressure +seed=2 +alerts +verilator+error+limit+1000",
       "+test=thru +seed=3 +verilator+error+limit+1000"
     ]
   },

@@ -16,6 +16,7 @@ module polaris_das_tb;
   localparam logic [11:0] ADDR_SNAPSHOT    = 12'h020;
   localparam logic [11:0] ADDR_DROPS       = 12'h024;
   localparam logic [11:0] ADDR_PULSES      = 12'h028;
+  localparam logic [11:0] ADDR_ALERTS      = 12'h030;
   localparam logic [11:0] ADDR_COEF        = 12'h100;
 
   localparam int STATUS_PENDING      = 0;
@@ -96,6 +97,7 @@ module polaris_das_tb;
   // run options, random numbers, errors
 
   string  test_name = "workload";
+  bit     alerts_on = 0;
   int     seed = 1;
   real    clk_period = 13.333;
   real    pclk_period = 20.0;
@@ -138,6 +140,7 @@ module polaris_das_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    alerts_on = $test$plusargs("alerts");
     rng_state = 64'h9E3779B97F4A7C15 ^ (longint'(seed) * 64'h2545F4914F6CDD1D);
     repeat (4) void'(rand32());
   end
@@ -1122,6 +1125,128 @@ module polaris_das_tb;
     note($sformatf("drop then cut: %0d results dropped", missing_results - dropped_before));
     allow_drops = 0;
     case_done("drop then cut short", e);
+
+    if (alerts_on) test_alerts();
+    else begin
+      e = errors;
+      case_start("ALERTS address refused");
+      refused_access(ADDR_ALERTS, "ALERTS in a revision without it");
+      case_done("ALERTS address refused", e);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // drop alert, in the revisions that have ALERTS (+alerts)
+
+  task automatic refused_access(logic [11:0] addr, string what);
+    logic        err;
+    logic [31:0] data;
+    apb_read(addr, 1, data, err);
+    if (err !== 1'b1) fail($sformatf("%s: read of 0x%03h accepted", what, addr));
+    apb_write(addr, 32'h1, 1, err);
+    if (err !== 1'b1) fail($sformatf("%s: write of 0x%03h accepted", what, addr));
+  endtask
+
+  // Fill the queue across a pulse end so that results drop
+  task automatic force_drops(string where);
+    longint dropped_at;
+    dropped_at = missing_results;
+    allow_drops = 1;
+    ready_mode = READY_HIGH;
+    fork
+      pulses(2, 40 * 32, 0);
+      begin
+        wait_in_next_pulse(30 * 32);
+        ready_mode = READY_LOW;
+        repeat (600) @(negedge clk);
+        ready_mode = READY_HIGH;
+      end
+    join
+    drain(where);
+    check_counters(where);
+    allow_drops = 0;
+    if (missing_results == dropped_at) fail($sformatf("bench: %s: no result was dropped", where));
+  endtask
+
+  task automatic expect_alerts(logic [31:0] value, string what);
+    logic        err;
+    logic [31:0] data;
+    apb_read(ADDR_ALERTS, 0, data, err);
+    if (err !== 1'b0) fail($sformatf("%s: ALERTS read refused", what));
+    else if (data !== value) fail($sformatf("%s: ALERTS 0x%08h, expected 0x%08h", what, data, value));
+  endtask
+
+  task automatic write_alerts(logic [31:0] value, string what);
+    logic err;
+    apb_write(ADDR_ALERTS, value, 0, err);
+    if (err !== 1'b0) fail($sformatf("%s: ALERTS write refused", what));
+  endtask
+
+  // The run's earlier drops set DROPPED; each case then follows the
+  // interface's Drop alert rules. The reads come at least 400 clk cycles
+  // after the last drop, well past the three pclk cycles of the crossing.
+  task automatic test_alerts();
+    int e;
+    logic [31:0] status;
+    e = errors;
+    case_start("ALERTS set by drops and cleared by a write of 1");
+    if (missing_results == 0) fail("bench: no result dropped before the ALERTS cases");
+    expect_alerts(32'h1, "after drops");
+    expect_alerts(32'h1, "read again");
+    write_alerts(32'h0, "write 0");
+    expect_alerts(32'h1, "after a write of 0");
+    write_alerts(32'hFFFF_FFFE, "write bits 31:1");
+    expect_alerts(32'h1, "after a write of bits 31:1");
+    write_alerts(32'hFFFF_FFFF, "write all ones");
+    expect_alerts(32'h0, "after a write of 1");
+    expect_alerts(32'h0, "read again after the clear");
+    case_done("ALERTS set by drops and cleared by a write of 1", e);
+
+    e = errors;
+    case_start("ALERTS set again by later drops, cleared by presetn");
+    force_drops("drops after a clear");
+    expect_alerts(32'h1, "drops after a clear");
+    apb_reset(3);
+    repeat (4) @(negedge pclk);
+    expect_alerts(32'h0, "after presetn");
+    expect_read(ADDR_DROPS, 32'h0, "DROPS after presetn");
+    expect_read(ADDR_PULSES, 32'h0, "PULSES after presetn");
+    force_drops("drops after presetn");
+    expect_alerts(32'h1, "drops after presetn");
+    case_done("ALERTS set again by later drops, cleared by presetn", e);
+
+    // rst_n neither sets nor clears DROPPED, and ALERTS answers in reset
+    e = errors;
+    case_start("ALERTS through rst_n");
+    clk_reset_assert();
+    repeat (8) @(negedge clk);
+    read_status(status);
+    if (status[STATUS_CLK_IN_RESET] !== 1'b1) fail("STATUS.CLK_IN_RESET not set while rst_n is low");
+    expect_alerts(32'h1, "in rst_n, after drops");
+    write_alerts(32'h1, "clear in rst_n");
+    expect_alerts(32'h0, "in rst_n, after the clear");
+    clk_reset_release();
+    repeat (20) @(negedge clk);
+    expect_alerts(32'h0, "after rst_n with DROPPED clear");
+    force_drops_after_reset();
+    expect_alerts(32'h1, "drops after rst_n");
+    clk_reset(6);
+    repeat (20) @(negedge clk);
+    expect_alerts(32'h1, "after rst_n with DROPPED set");
+    case_done("ALERTS through rst_n", e);
+  endtask
+
+  // Bring the clk side back after rst_n with the registers as they stand,
+  // then drop results again.
+  task automatic force_drops_after_reset();
+    write_ok(ADDR_STATUS, 32'h2);
+    write_ok(ADDR_CTRL, 32'h0);
+    model.set_enable(0);
+    commit_config(0);
+    wait_commit_done(400);
+    set_enable(1);
+    warm_up();
+    force_drops("drops after rst_n");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1252,6 +1377,7 @@ module polaris_das_tb;
   task automatic test_limits();
     das_config_t cfg;
     int e;
+    int first;
     logic err;
     logic [31:0] data;
     logic [31:0] status;
@@ -1362,18 +1488,53 @@ module polaris_das_tb;
       fail($sformatf("STATUS 0x%08h after writing all ones", status));
     case_done("zero input and SHIFT 0 and 15", e);
 
-    // one pulse of the full 2,560 channels
+    // Three pulses of the full 2,560 channels. The first after the enable
+    // streams each channel's phase within one turn; the next two unwrap
+    // against the word that each channel's bank kept, so every bank is
+    // written and read back.
     e = errors;
     case_start("CHANNELS 2560");
     cfg = base_config(4, 40, 2560, 4);
     chirp_coefficients(cfg, 0.9);
     load_idle(cfg);
     set_scene(SCENE_RANDOM);
-    adc_pulse_run(2560 * 32, 0);
+    first = model.next_pulse_id;
+    pulses(3, 2560 * 32, 0);
     adc_samples(100, 0);
     drain("channels 2560");
+    check_banks(first, 3, 1, 2560);
     check_counters("limits");
     case_done("CHANNELS 2560", e);
+  endtask
+
+  // Every channel streamed in each pulse, and in each unwrap bank of 512
+  // channels some results of the last pulse beyond the first turn, without
+  // which a bank that reads back a wrong word could pass. The model checks
+  // the words themselves.
+  task automatic check_banks(int first, int count, int low, int high);
+    int streamed;
+    int beyond;
+    int missing;
+    bit [31:0] value;
+    for (int bank = low / 512; bank <= (high - 1) / 512; bank++) begin
+      streamed = 0;
+      beyond = 0;
+      missing = 0;
+      for (int c = (bank * 512 > low) ? bank * 512 : low; c < bank * 512 + 512 && c < high; c++) begin
+        for (int p = first; p < first + count; p++) begin
+          if (!stream_phase.exists(stream_key(p, c))) missing++;
+          else if (p == first + count - 1) begin
+            streamed++;
+            value = stream_phase[stream_key(p, c)];
+            if (int'(signed'(value)) > 32767 || int'(signed'(value)) < -32768) beyond++;
+          end
+        end
+      end
+      note($sformatf("unwrap bank %0d: %0d channels in the last of %0d pulses, %0d beyond the first turn, %0d results missing",
+                     bank, streamed, count, beyond, missing));
+      if (missing > 0) fail($sformatf("unwrap bank %0d: %0d results missing over %0d pulses", bank, missing, count));
+      if (beyond == 0) fail($sformatf("bench: unwrap bank %0d: no result beyond the first turn", bank));
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1492,6 +1653,42 @@ module polaris_das_tb;
     drain("re-enable");
     check_counters("reconfig");
     case_done("re-enable with a short first pulse", e);
+
+    // A commit waiting for the next pulse start loads once ENABLE is clear
+    // and the pipeline has emptied. The ENABLE clear is timed so that the
+    // stop reaches the clk domain from about one to fifteen cycles after the
+    // pulse's last sample, while the last bins still pass the compressor's
+    // adder levels. Each set moves SHIFT far enough that a bin scaled by the
+    // new one streams a different phase. The write starts at most three
+    // samples before the end, so the stop never cuts the pulse short.
+    e = errors;
+    case_start("commit loads after the last bins, datapath disabled");
+    for (int lead = 3; lead >= -10; lead--) begin
+      next = base_config(2 + (lead + 10) % 3, 24, 12, (lead % 2 == 0) ? 13 : 1);
+      random_coefficients(next);
+      fork
+        adc_pulse_run(12 * 32, 0);
+        begin
+          wait_in_next_pulse(40);
+          program_config(next);
+          commit_config(0);
+          if (round_trip >= 12 * 32 - 3) fail("bench: the commit came too late in the pulse");
+          wait (round_trip >= 12 * 32 - (lead > 0 ? lead : 0));
+          repeat (lead < 0 ? -lead : 0) @(negedge clk);
+          write_ok(ADDR_CTRL, 32'h0);
+        end
+      join
+      adc_idle(12);
+      model.set_enable(0);
+      wait_commit_done(400);
+      adc_idle(100);
+      set_enable(1);
+      warm_up();
+    end
+    pulses(2, 12 * 32, 0);
+    drain("commit after the last bins");
+    check_counters("commit after the last bins");
+    case_done("commit loads after the last bins, datapath disabled", e);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1880,6 +2077,55 @@ module polaris_das_tb;
     drain("presetn after load");
     check_counters("reset_apb");
     case_done("presetn after a completed load", e);
+
+    // DROPS and PULSES read 0 after presetn until the next snapshot, also
+    // when presetn falls while a snapshot is on its way. With test_mode at 1
+    // the reset synchronizers are bypassed, so the pclk side leaves reset
+    // while the clk side may still answer the old request.
+    e = errors;
+    case_start("presetn during a snapshot");
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        test_mode = mode[0];
+        write_ok(ADDR_SNAPSHOT, 32'h1);
+        repeat (delay) @(posedge pclk);
+        @(posedge pclk);
+        #3;
+        presetn = 0;
+        apb_reset_seen = 1;
+        if (mode == 0) begin
+          @(negedge pclk);
+          @(negedge pclk);
+        end else begin
+          #4;
+        end
+        presetn = 1;
+        repeat (4) @(negedge pclk);
+        test_mode = 0;
+        repeat (4) @(negedge pclk);
+        snapshot_settled($sformatf("presetn %0d pclk cycles after SNAPSHOT, test_mode %0d", delay, mode));
+        expect_read(ADDR_DROPS, 32'h0, $sformatf("DROPS after presetn %0d cycles into a snapshot, test_mode %0d", delay, mode));
+        expect_read(ADDR_PULSES, 32'h0, $sformatf("PULSES after presetn %0d cycles into a snapshot, test_mode %0d", delay, mode));
+      end
+    end
+    check_counters("snapshot after presetn");
+    case_done("presetn during a snapshot", e);
+  endtask
+
+  // Wait until neither a commit nor a snapshot is in flight
+  task automatic snapshot_settled(string where);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    relaxed_wait = 1;
+    read_status(status);
+    while ((status[STATUS_PENDING] !== 1'b0 || status[STATUS_SNAP_BUSY] !== 1'b0) && polls < 40) begin
+      read_status(status);
+      polls++;
+    end
+    relaxed_wait = 0;
+    if (status[STATUS_PENDING] !== 1'b0 || status[STATUS_SNAP_BUSY] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08h still busy", where, status));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2040,8 +2286,8 @@ module polaris_das_tb;
 
   // Stop a hung run.
   initial begin
-    #(4_000_000.0);
-    fail("watchdog: run did not finish in 4 ms");
+    #(10_000_000.0);
+    fail("watchdog: run did not finish in 10 ms");
     $display("BENCH FAIL");
     $finish;
   end
