@@ -701,8 +701,9 @@ release 1.5. The plan's review raised R18 to R22 against the revision.
      - medium
      - Every gate, the release's 23 included, takes ``scan_en`` on its test
        enable, and ``test_mode`` only bypasses the reset synchronizers.
-     - ``lowpower-gate-test-enable`` on the final netlist (all 698 gate
-       copies reach ``scan_en``) and its failing case
+     - ``lowpower-gate-test-enable`` on the final netlist (all 852 gate
+       copies of run L8, the released layout, reach ``scan_en``) and its
+       failing case
    * - R21
      - A gate ahead of the far sinks adds its delay to the tree, which
        already reached 3.422 ns in the base.

@@ -34,6 +34,8 @@ layouts of release 1.5, whose fingerprints and rows of
   row equal to the committed one, passed ``make lowpower-checks`` and ran
   ``make handoff`` for all six layouts. No single run from an empty build
   folder has yet built all six.
+* CI (``.ci/run``) passed in 572 s at 82a0e86, in a fresh clone with an
+  empty home folder, and in 640 s at b89c2fc.
 
 * The low-power revision is the next full-mask revision of the base, with
   its own RTL: ``rtl/`` with ``metal/alerts.patch`` and
@@ -83,13 +85,13 @@ Known weaknesses
 * The revision's clock network draws 14.89 mW against the base's
   12.88 mW, in 852 gate copies and 1,766 tree cells, and its clock nets
   hold 80.96 pF at the tree stage against 67.2 pF.
-* ``signoff run --release`` fails on the revision, on mutants alone: the
-  locked testbench, which alone counts at a release, catches 23 of 30
-  (76.7%) against the 85% bar. It does not reach the unwrap banks above
-  channel 1,023 over several pulses, the snapshot gate or the ``ALERTS``
-  register, and a gate held open changes no output. The project's own
-  benches bring the figure to 86.7% in the sign-off. The compressor's
-  ``level_busy`` mutant survives both and has no test.
+* ``signoff run --release`` fails on the revision, on mutants alone (29
+  other checks pass). The locked testbench, which alone counts at a
+  release, catches 23 of 30 (76.7%) against the 85% bar. It does not reach
+  the unwrap banks above channel 1,023 over several pulses, the snapshot
+  gate or the ``ALERTS`` register, and a gate held open changes no output.
+  The project's own benches bring the figure to 86.7% in the sign-off. The
+  compressor's ``level_busy`` mutant survives both and has no test.
 * The snapshot case of ``tb/lowpower_tb.sv`` catches the snapshot gate's
   mutant only with a short ``presetn`` while ``test_mode`` is 1.
 * The SRAM figures of the power goal rest on their typical view.
