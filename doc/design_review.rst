@@ -758,9 +758,13 @@ release 1.5. The plan's review raised R18 to R22 against the revision.
        unwrap state held in U2 or U3, or checks a snapshot against a known
        count.
      - medium
-     - An own bench streams identical pulses over channels up to 2,047 and
-       checks each channel's phase is unchanged from pulse to pulse, and
-       checks ``PULSES`` and ``DROPS`` after two snapshots.
+     - An own bench streams three pulses at ``CHANNELS`` 2,560 and checks
+       each channel's phase against the word its bank kept from the pulse
+       before, and checks ``PULSES`` and ``DROPS`` after snapshots. Release
+       2.0 gave its reach as channels up to 2,047; it reaches 2,559, and a
+       run of ``+test=unwrap_banks`` on the revision's RTL at release 2.1
+       compared all 512 channels of U4 over three pulses. Since release
+       2.1 the design's bench covers the same banks (C45).
      - ``make lowpower-bench``, ``lowpower-bench-netlist`` and
        ``lowpower-bench-case`` (the three mutants fail it); the sign-off's
        ``mutants``
@@ -790,6 +794,41 @@ release 1.5. The plan's review raised R18 to R22 against the revision.
        and a clearing write meet, but no phase case, since it only adds a
        cycle of latency.
      - ``make alerts-sim`` and ``alerts-sim-case``
+   * - C45
+     - At a release only the design's bench counts, and it caught 23 of 30
+       of the low-power revision's mutants against the bar of 26. It never
+       read back an unwrap bank above U1 over several pulses, never
+       disturbed a snapshot with ``presetn``, never checked ``ALERTS`` and
+       never checked that 0x030 is refused.
+     - high
+     - The design's bench gains cases written from the interface, in its
+       existing runs: *CHANNELS 2560* streams three pulses so that U0 to U4
+       are each written and read back (every result against the model, and
+       results beyond the first turn in each bank); *presetn during a
+       snapshot* drops ``presetn`` at eight points of a snapshot, with
+       ``test_mode`` at 0 and at 1, and expects ``DROPS`` and ``PULSES`` at
+       0; *commit loads after the last bins, datapath disabled* sweeps the
+       ``ENABLE`` clear over the last bins with a commit waiting; and under
+       ``+alerts``, which the metal-only and low-power design descriptions
+       give their backpressure runs, three ``ALERTS`` cases (set by drops,
+       write 0 and bits 31:1 ignored, write 1 clears, set again by later
+       drops, cleared by ``presetn``, kept through ``rst_n`` and answered in
+       it). Without ``+alerts`` the run checks that 0x030 is refused.
+     - the sign-off's ``bench``, ``gatesim`` and ``mutants`` on all six
+       configurations and ``--release`` (release history, *Release 2.1*);
+       each case seen failing on the mutant it answers (table in *Mutation
+       survivors*) and the commit case on ``make bench-case``
+   * - C46
+     - The low-power revision's global route ended with 95 overflow tracks
+       on 84 gcell edges against the base's 28 on 21, and its congestion
+       map was not drawn.
+     - low
+     - The map of run L8 was drawn and read: 67 tracks across the
+       compressor region's south edge, where the coefficient words cross
+       more densely since the placement put both register files further
+       west; the gate copies add 14 nets there and the SRAM pin buffers
+       none. The released layout is unchanged.
+     - run record *Low-power revision*, *Congestion of run L8*
 
 Mutation survivors
 ------------------
@@ -820,22 +859,79 @@ it cuts out the SRAM instances. ``+test=reset_clk`` starts a pulse right
 after a reset in a stream of samples, so that bin 0 takes its laser phase
 from word 0, and it passes on both the design and the mutant.
 
-The low-power revision's mutation run (run P1, with the project's own
-benches) leaves three survivors of 30. The ``lp_valid`` mutant above is one.
+Release 2.0's low-power revision had seven survivors of 30 at a release,
+where the design's bench alone counts (23 of 30), and its sign-off run P1,
+with the project's own benches, 26 of 30. This section listed three of P1's
+four survivors, and the fourth was not recorded. Since release 2.1 the
+design's bench catches five of the seven (C45), and the release runs of
+each configuration give the figures in the release history under *Release
+2.1*. The table gives the bench that catches each of the seven and the
+mutation run in which it was seen caught, each mutant's own command file
+under the report's ``mutants/runs``.
 
-* ``clk_reset_active`` inverted (``polaris_das.sv``) opens the tied ports'
-  gates outside reset and closes them in reset. It is a gate held open, so
-  no output changes. ``make lowpower-edges`` catches it, since each tied
-  pin must take at least one edge in reset and none after it.
-* ``level[3].load`` stuck at 0 in the compressor's ``level_busy`` lets the
-  datapath read as idle one cycle early while the last adder level still
-  holds a bin. No bench commits a new configuration in that cycle while
-  the datapath is disabled, and no test was written for it in this
-  release. It stays open.
+.. list-table::
+   :header-rows: 1
 
-At ``--release`` only the locked testbench counts. It also misses the
-three mutants that ``tb/lowpower_tb.sv`` was written for (U2 never
-selected, a read-data bit of U3 inverted, the snapshot gate's state
-inverted) and two in the ``ALERTS`` register that the ``ALERTS`` bench
-catches, so the release run gives 23 of 30 (76.7%) against the 85% bar and
-fails the revision on mutants alone.
+   * - Mutant of the 2.0 draw on the low-power RTL
+     - Caught by
+     - Failing case in the design's bench
+   * - ``alert_dropped`` loads 1 where it should load 0 (``apb_regs.sv``)
+     - design's bench (``+test=backpressure +alerts``); the ``ALERTS``
+       bench
+     - *ALERTS set by drops and cleared by a write of 1*: ``ALERTS`` reads
+       0 on the second read after drops
+   * - the drop toggle stuck at 1 (``alert_sync.sv``)
+     - design's bench (``+test=backpressure +alerts``); the ``ALERTS``
+       bench
+     - *ALERTS set again by later drops, cleared by presetn*: drops after
+       a clear leave ``ALERTS`` at 0
+   * - U2's port 0 never selected (``sram_512x32.sv``)
+     - design's bench (``+test=limits``); ``tb/lowpower_tb.sv``
+     - *CHANNELS 2560*: channel 1,024 onwards streams a phase one turn off
+       the model's in the second pulse
+   * - bit 28 of U3's read data inverted (``sram_512x32.sv``)
+     - design's bench (``+test=limits``); ``tb/lowpower_tb.sv``
+     - *CHANNELS 2560*: channel 1,536 onwards off by 2^28 in the second
+       pulse
+   * - the snapshot gate's state term inverted (``config_sync.sv``, control
+       draw)
+     - design's bench (``+test=reset_apb``); ``tb/lowpower_tb.sv``
+     - *presetn during a snapshot*: ``PULSES`` reads the old count after a
+       ``presetn`` with ``test_mode`` at 1
+   * - ``clk_reset_active`` inverted (``polaris_das.sv``)
+     - ``make lowpower-edges`` alone
+     - none: a gate held open changes no output
+   * - ``lp_valid`` never reset (``laser_phase.sv``)
+     - none
+     - none: equivalent at the ports, as above
+   * - ``level[3].load`` stuck at 0 in ``level_busy``
+       (``pulse_compressor.sv``)
+     - none
+     - none: no input sequence reaches it, as below
+
+The ``level_busy`` survivor cannot change an output. ``busy`` is read in
+one place, the direct load of a waiting commit, and that load also needs
+``loading`` low. ``loading`` rises the cycle after a pulse start that loads
+a set and falls at ``load_done``, which ``diff_phase`` raises when the
+start reaches it along the laser path. A simulation probe of the
+``+test=reconfig`` run on the revision's RTL (four such starts) showed the
+load flag in the last adder level 6 cycles after the start and
+``load_done`` 19 cycles after it, the same at each start, since both paths
+advance on every edge without a stall. So while ``level[3].load`` is 1,
+``loading`` is 1 and no direct load can happen, whatever ``busy`` reads.
+The bench's case *commit loads after the last bins, datapath disabled*
+(C45) clears ``ENABLE`` so that the stop lands 3 to 16 cycles after a
+pulse's last sample (the same probe, at 75 MHz), while the last bin reaches
+the last adder level 6 cycles after it, and it passes on the mutant. It
+fails, as it should, on a copy whose ``busy`` comes from the compressor
+alone (``make bench-case``). It passes on copies that drop the adder levels
+from the compressor's ``busy``, or keep only ``diff_phase`` and
+``phase_unwrap`` in the datapath's: in the probe of the latter the direct
+load came 52 cycles after the last sample, when the last channel had left.
+The compressor's terms of ``busy`` are therefore covered by the later
+stages. No proof of the invariant was run.
+
+The mutant in which ``clk_reset_active`` is inverted opens the tied ports'
+gates outside reset and closes them in reset. It is a gate held open, so
+no output changes. ``make lowpower-edges`` catches it, since each tied pin
+must take at least one edge in reset and none after it.

@@ -240,7 +240,8 @@ Registers
      - RW1C
      - metal-only and low-power revisions only: bit 0 ``DROPPED`` (sticky, set when a
        result is dropped; write 1 to clear); see *Drop alert*. The base and
-       ECO revisions refuse this address.
+       ECO revisions, the 90 MHz grade and the compact derivative refuse
+       this address.
    * - 0x100 + 4m
      - ``COEF[m]``
      - RW
@@ -271,7 +272,7 @@ A transfer is refused, with ``apb_pslverr`` and no effect, when:
   ``SNAPSHOT`` while ``SNAP_BUSY`` is 1.
 
 ``CTRL`` and ``STATUS`` are always accepted, and so is ``ALERTS`` in the
-metal-only revision. Every other address, 0x02C included, is refused as
+metal-only and low-power revisions. Every other address, 0x02C included, is refused as
 above in every revision.
 
 Drop alert
