@@ -906,7 +906,7 @@ under the report's ``mutants/runs``.
      - none: equivalent at the ports, as above
    * - ``level[3].load`` stuck at 0 in ``level_busy``
        (``pulse_compressor.sv``)
-     - none
+     - none; proved equivalent in run 13b's mutation check
      - none: no input sequence reaches it, as below
 
 The ``level_busy`` survivor cannot change an output. ``busy`` is read in
@@ -929,7 +929,9 @@ from the compressor's ``busy``, or keep only ``diff_phase`` and
 ``phase_unwrap`` in the datapath's: in the probe of the latter the direct
 load came 52 cycles after the last sample, when the last channel had left.
 The compressor's terms of ``busy`` are therefore covered by the later
-stages. No proof of the invariant was run.
+stages. The mutation check's own proof found the mutant equivalent in run
+13b, on an otherwise idle machine; in run 13a and in the development runs
+it stayed undecided after about a minute and counted as a survivor.
 
 The mutant in which ``clk_reset_active`` is inverted opens the tied ports'
 gates outside reset and closes them in reset. It is a gate held open, so

@@ -10,6 +10,89 @@ build. The figures of the current release are given under *Targets and
 results* in the README. Each section below gives what a release added, the
 runs that built it and the weaknesses it left.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 921bf8e, with the records in the commits after it.
+It strengthens the design's bench (run record *Design bench of release
+2.1*) and reads the low-power revision's congestion, and changes nothing
+in ``rtl/``, the two patches, the netlists or the six layouts.
+
+* Run 13a, one ``make signoff THREADS=8`` from an empty build folder in a
+  fresh clone at 921bf8e, rebuilt the base, ECO, metal-only, 90 MHz,
+  compact and low-power layouts to their committed fingerprints, gave
+  SIGNOFF PASS with ``--record`` on each (base 28 checks passed, ECO 29,
+  metal-only 29, grade 28, compact 28, low-power 28; the lock check is N/A
+  in a clone), passed every own check of the six with its failing case,
+  the new ``bench-case`` included, in about three hours on a machine
+  shared with other runs. It was stopped in its last step, ``make
+  handoff``, when every process on the machine was ended. Run 13d, ``make
+  handoff THREADS=8`` in the same clone on the same build, then wrote and
+  checked the hand-off of all six: its first attempt timed out at 600 s on
+  one of the grade's hand-off SDCs while four sign-off runs loaded the
+  machine (exit 2), and its second passed in 505 s. So the six layouts
+  and their hand-off come from one build folder filled from empty, but
+  not from one uninterrupted ``make signoff``. The rows of ``runs/signoff.csv`` came
+  out unchanged: the figures that a row records (cells, areas, wire,
+  power, slack, endpoints) do not depend on the bench.
+* Run 13b, ``signoff run --release`` on run 13a's build: SIGNOFF PASS on
+  all six (base 29 passed, ECO 30, metal-only 30, grade 29, compact 29,
+  low-power 29; every layout passes). The first attempts on the compact and the
+  low-power revision, beside four other sign-off runs, ran out of time in
+  the routing check and the gate-level runs or were ended with the
+  machine's other processes; the runs given here ran on a machine with at
+  most three sign-off runs. Run 13c repeated the base's from the project's
+  own checkout with the lock beside it, on the same build: SIGNOFF PASS,
+  30 passed, the lock included. It was not repeated there for the other
+  five: two low-power runs side by side ran the machine out of memory, and
+  the session's time ran out.
+* Mutants at a release, the design's bench alone (run 13b): base, ECO,
+  grade and compact 29 of 30 (96.7%, as before) and 20 of 20 control;
+  metal-only 29 of 30 and 20 of 20 (27 of 30 in release 2.0's draw by the
+  design's bench); low-power 28 of 30 (93.3%) and 20 of 20, against 23 of
+  30 and 19 of 20 in release 2.0; its ``level_busy`` mutant was proved
+  equivalent in run 13b, and stayed undecided, so a survivor, in run 13a. Coverage by the design's bench: lines
+  98.6% and branches 98.5% on the base's RTL, 98.6% and 98.6% on the
+  metal-only, 98.4% and 98.1% on the low-power. Gate-level runs pass on
+  every synthesized and final netlist (24 of 24 each).
+* One more draw, ``--seed 2`` (runs S2): base 26 of 30 (86.7%) and 19 of
+  20; low-power 25 of 30 (83.3%) and 17 of 20. No bar applies.
+* Run B1 timed the twelve runs, one start each, on each final netlist of
+  run 13a: 15.2 to 22.1 s on the base, ECO, metal-only, grade and
+  compact, and 53.1 s on the low-power revision, over the 40 s of the design
+  descriptions (run record *Design bench of release 2.1*, *Run time*).
+* The low-power revision's congestion map of run L8 was drawn and read
+  (runs C-L8 and C-B, run record *Low-power revision*, *Congestion of run
+  L8*).
+* The README is cut to about 200 lines, and the make targets and folders
+  have a document of their own.
+* CI (``.ci/run``) passed in 446 s at 921bf8e in a fresh clone with an
+  empty home folder and an empty environment apart from ``PATH``. A first
+  CI run at the same commit passed in 2,907 s, over the 20 minutes, while
+  six sign-off runs and a hand-off loaded the machine.
+
+Release 2.0 was not a release by this history's own definition: no single
+``make signoff`` built all six layouts, and ``signoff run --release``
+failed on the low-power revision. Release 2.1 meets it with runs 13a, 13d
+and 13b, except that its ``make signoff`` was stopped in the hand-off and
+the hand-off was run again on its own (run 13d).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The design's bench takes 53.1 s on the low-power revision's final
+  netlist, over the 40 s of the design descriptions.
+* No single uninterrupted ``make signoff`` has yet run from an empty build
+  to the end of the hand-off: run 13a was stopped in it, and run 13d
+  finished it on the same build.
+* Two low-power mutants survive the design's bench at a release:
+  ``lp_valid`` and ``clk_reset_active`` (seen by ``make lowpower-edges``).
+  The ``level_busy`` mutant is proved equivalent only when the check's
+  proof finishes in time (run 13b, not run 13a).
+* Release 2.0's other weaknesses stand: the tree stop of 3.4 ns instead of
+  3.2 ns, the clock network's 2.0 mW over the base, and the SRAM figures
+  from their typical view.
+
 Release 2.0
 -----------
 

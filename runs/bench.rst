@@ -130,12 +130,14 @@ Mutants and coverage at a release
      - 24 of 24
      - ``lp_valid`` never reset
    * - low-power
-     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
      - 20 of 20
      - 98.4%, 98.1%
      - 24 of 24
-     - ``lp_valid`` never reset, ``clk_reset_active`` inverted,
-       ``level[3].load`` stuck at 0 in ``level_busy``
+     - ``lp_valid`` never reset, ``clk_reset_active`` inverted; the check
+       proved ``level[3].load`` stuck at 0 in ``level_busy`` equivalent,
+       where run 13a's and the development runs' proofs stayed undecided
+       on a loaded machine and counted it as a survivor (27 of 30)
 
 Release 2.0's design bench gave the low-power draw 23 of 30 and 19 of 20,
 and the metal-only draw 27 of 30 (``alert_dropped`` and the drop toggle
@@ -211,3 +213,27 @@ Not done
   adopted.
 * No proof was run for the ``level_busy`` survivor; the reasoning and the
   probe that back it are in the plan review, *Mutation survivors*.
+
+Sign-off excerpts
+-----------------
+
+Verdict lines copied from the logs of runs 13a (``make signoff``), 13d
+(``make handoff``), 13b and 13c (``signoff run --release``).
+
+.. code-block:: text
+
+   run 13a  SIGNOFF PASS polaris_das: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run 13a  SIGNOFF PASS polaris_das_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   run 13a  SIGNOFF PASS polaris_das_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   run 13a  SIGNOFF PASS polaris_das_90mhz: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run 13a  SIGNOFF PASS polaris_das_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run 13a  SIGNOFF PASS polaris_das_lowpower: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run 13a  lowpower-checks: every check passed
+   run 13d  make handoff exit 0 after 505 s
+   run 13b  SIGNOFF PASS polaris_das: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   run 13b  SIGNOFF PASS polaris_das_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   run 13b  SIGNOFF PASS polaris_das_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   run 13b  SIGNOFF PASS polaris_das_90mhz: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   run 13b  SIGNOFF PASS polaris_das_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   run 13b  SIGNOFF PASS polaris_das_lowpower: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   run 13c  SIGNOFF PASS polaris_das: 30 passed; not applicable: frozen, rebuilt, levels, faults
