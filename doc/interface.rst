@@ -121,8 +121,9 @@ a registered ready would lose or repeat a transfer.
      - in
      - 1 each
      -
-     - scan shift enable; test mode (clock gates open, reset synchronizers
-       bypassed)
+     - scan shift enable; test mode: bypasses the reset synchronizers and,
+       except in the low-power revision, opens the clock gates, so only the
+       low-power revision keeps its function with ``test_mode`` at 1
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 each
@@ -166,17 +167,26 @@ Through-bus
 
 ``thru_out_valid`` and ``thru_out_data`` repeat ``thru_in_valid`` and
 ``thru_in_data`` exactly two ``clk`` cycles later, on every cycle, whatever
-the datapath does. ``thru_out_valid`` is 0 while ``rst_n`` is asserted and in
-the two cycles after it ends. The data bits are not reset.
+the datapath does. ``thru_in_valid`` is ignored while ``rst_n`` is asserted
+and at the first two ``clk`` edges after it ends (at none, with
+``test_mode`` at 1), so ``thru_out_valid`` is 0 until the fifth cycle after
+``rst_n`` ends (the third, with ``test_mode`` at 1). ``thru_out_data``
+repeats ``thru_in_data`` on every cycle, ``rst_n`` included.
 
 APB
 ---
 
-The slave follows APB3. Its inputs are registered at the pins, so every
+The slave follows APB3. Its inputs are registered at the pins, so a
 transfer takes two wait states: ``apb_pready`` is 1 in the third cycle of
 the access phase, for that cycle only, together with ``apb_prdata`` and
-``apb_pslverr``. A refused transfer completes in the same time with
-``apb_pslverr`` at 1 and no effect. Reads have no side effect.
+``apb_pslverr``. A transfer whose setup phase is first sampled at the first
+``pclk`` edge after ``presetn`` ends takes three wait states, because the
+reset synchronizer holds the pin registers for that edge and the next. A
+write loads, and a read takes its data, at the ``pclk`` edge that raises
+``apb_pready``, one edge before the transfer completes: with two wait
+states, the third edge after the one that begins the setup phase. A refused
+transfer completes in the same time with ``apb_pslverr`` at 1 and no
+effect. Reads have no side effect.
 
 Registers
 ---------
@@ -197,7 +207,9 @@ Registers
      - RO, W1C
      - bit 0 ``PENDING`` (commit pending or flush in progress), bit 1
        ``CLK_RESET`` (sticky, set when a ``clk`` domain reset is seen; write
-       1 to clear), bit 2 ``CLK_IN_RESET`` (live), bit 3 ``SNAP_BUSY``
+       1 to clear; cleared by ``presetn``; after a reset of both domains it
+       may read either value), bit 2 ``CLK_IN_RESET`` (live), bit 3
+       ``SNAP_BUSY``
    * - 0x008
      - ``COMMIT``
      - WO
@@ -230,11 +242,12 @@ Registers
      - ``DROPS``
      - RO
      - results dropped by a full queue, at the last snapshot; 0 after
-       ``presetn``
+       ``presetn``, kept through ``rst_n`` alone
    * - 0x028
      - ``PULSES``
      - RO
-     - pulses started, at the last snapshot; 0 after ``presetn``
+     - pulses started, at the last snapshot; 0 after ``presetn``, kept
+       through ``rst_n`` alone
    * - 0x030
      - ``ALERTS``
      - RW1C
@@ -251,8 +264,21 @@ Registers
 
 Reserved bits read 0 and ignore writes. ``GAUGE``, ``LASER_DELAY``,
 ``CHANNELS``, ``SHIFT``, ``COEF`` and ``CTRL`` are not reset by either reset
-and are undefined until written. The counters are 32 bits, cleared by
-``rst_n``, and wrap.
+and are undefined until written. The counters behind ``DROPS`` and
+``PULSES`` are 32 bits, cleared by ``rst_n``, and wrap.
+
+A ``CTRL`` write and a ``COMMIT`` write reach the ``clk`` domain through
+synchronizers. Counting ``clk`` edges at the pins from 1 ns before the
+``pclk`` edge at which the write loads, which allows for the two clock
+trees' delays:
+
+* ``ENABLE`` governs the samples taken from the third edge on. Those taken
+  up to the first edge follow its old value, and one taken at the second
+  edge either value.
+* A ``COMMIT`` accepted while the datapath is active loads the set at a
+  pulse start: never at one taken at the second edge or earlier, surely at
+  the first taken at the fourth edge or later, and at one taken at the
+  third edge or not.
 
 Refused transfers
 -----------------
@@ -280,14 +306,15 @@ Drop alert
 
 The metal-only revision adds ``ALERTS`` at 0x030, so that the framer's
 firmware can learn with one read whether any result was dropped since it
-last looked, without the snapshot handshake of ``DROPS``.
+last cleared the bit, without the snapshot handshake of ``DROPS``.
 
 * Bit 0, ``DROPPED``, is set when the output queue drops a result: the event
   that ``DROPS`` counts. It stays set until a write with bit 0 at 1 clears it,
   or ``presetn``. A write with bit 0 at 0 leaves it as it is. Bits 31:1 read 0
   and ignore writes. Reads have no side effect.
 * Where a drop and a clearing write meet in one ``pclk`` cycle, the bit stays
-  1, so that no drop is lost to a clear.
+  1. A drop before that cycle is cleared with the bit, and ``DROPS`` still
+  counts it.
 * ``rst_n`` neither sets nor clears it. A reset of either domain alone,
   ``rst_n`` or ``presetn``, never reads as a drop, whatever the number of
   drops before it.
@@ -318,7 +345,7 @@ has it (see *Drop alert* above), so that the next chip keeps the alert.
 Nothing that you can see at the ports changes with the clock gates:
 
 * Every register reads and writes as in the base revision, with the same
-  two wait states. A write loads at the same ``pclk`` edge.
+  wait states. A write loads at the same ``pclk`` edge.
 * A reset of either domain, the datapath's disable and a commit act as in
   the base revision. The gates take their enables from registers of their
   own domain that these events already reset or load.

@@ -221,7 +221,8 @@ registers, which the datapath does not read, and then writes ``COMMIT``. One
 commit transfers the whole set into the active copy in ``clk``:
 
 * at the next pulse start while the datapath is active, so that every pulse
-  runs on one whole set,
+  runs on one whole set (the interface's *Registers* gives the first pulse
+  start that a commit can reach),
 * at once when the datapath is not active, after the pipeline ahead of the
   output queue has emptied.
 
@@ -235,8 +236,9 @@ commit is pending, configuration writes complete at once with
 
 The datapath is active when ``CTRL.ENABLE`` is 1 and a configuration has been
 loaded since the last ``rst_n``. ``ENABLE`` is not part of the set and acts at
-once, through a synchronizer. When the datapath leaves the active state, the
-open pulse ends: its complete channels still in the pipeline are computed and
+once, through a synchronizer, in the window that the interface's
+*Registers* gives. When the datapath leaves the active state, the open pulse
+ends: its complete channels still in the pipeline are computed and
 streamed, the incomplete one is discarded, and the held result is released
 with ``phase_last``. A later activation waits for the next ``adc_pulse``.
 
@@ -250,8 +252,8 @@ synchronizers.
 ``rst_n`` alone resets the ``clk`` domain: the pipeline, the output queue
 (``phase_valid`` falls), the high-water mark, the counters, the through-bus
 valid flags and the loaded state, so that after ``rst_n`` the datapath stays
-idle until the next commit. The ADC bus and the through-bus are ignored
-during the reset. The ``pclk`` side learns of the reset through a
+idle until the next commit. The ADC bus and the through-bus valid are
+ignored during the reset. The ``pclk`` side learns of the reset through a
 synchronized flag that the ``clk`` side holds until ``pclk`` acknowledges it,
 so that a reset shorter than a ``pclk`` period is still seen. It then sets the
 sticky ``STATUS.CLK_RESET`` bit, drops a pending commit or snapshot, and
@@ -259,8 +261,11 @@ answers accesses to registers that live in the ``clk`` domain with
 ``apb_pslverr`` until the acknowledgement has completed. The acknowledgement
 is the same flush handshake that follows ``presetn``, and it can only
 complete once ``rst_n`` has ended, so ``STATUS.PENDING`` reads 1 (and
-configuration writes are refused) from the moment the reset is seen until
-shortly after it ends. The dropped commit never loads.
+configuration writes are refused) from the ``pclk`` cycle after the one in
+which ``STATUS.CLK_IN_RESET`` first reads 1 until the handshake completes.
+It falls at most 0.3 us after ``rst_n`` ends: the reset synchronizer
+releases the ``clk`` domain, and the handshake's request and then its
+release each cross to ``clk`` and back. The dropped commit never loads.
 
 ``presetn`` alone resets the bus interface and the commit and snapshot
 control, but not the configuration fields or ``ENABLE``, so the datapath runs
@@ -268,7 +273,11 @@ on unchanged. A commit that was pending either loaded before the reset took
 effect or is dropped. After ``presetn`` the commit control shows the commit
 as pending, and refuses configuration writes, until a synchronized flush
 handshake confirms that the ``clk`` side holds no load request. The active
-copy is therefore always wholly old or wholly new.
+copy is therefore always wholly old or wholly new. ``STATUS.PENDING`` falls
+at most 0.25 us after ``presetn`` ends, or at most 0.5 us where a load begun
+at a pulse start is under way when the flush request reaches ``clk``: the
+flush waits until the load has reached the last unit, 19 ``clk`` cycles
+after it began.
 
 Crossings
 ---------
@@ -731,9 +740,8 @@ none of them. So:
 A toggle reset by ``rst_n`` would return to 0 after an odd number of drops,
 and a synchronizer cleared by ``presetn`` while the toggle stood at 1 would
 see a change on release; either would set ``DROPPED`` with no drop. The
-price is that a drop in the two ``clk`` cycles after ``presetn`` ends, while
-the toggle is still held, is not recorded, which ``presetn`` clearing the bit
-makes moot.
+price is that a drop at the first ``clk`` edge after ``presetn`` ends, while
+the toggle is still held, is not recorded.
 
 Latency. Let *t* be the ``clk`` edge that drops the result (the drop event
 is 1 after it), ``Tc`` = 13.333 ns and ``Tp`` = 20 ns. The toggle changes just
@@ -1009,7 +1017,7 @@ those copies. A write is decoded in its setup phase into ``field_select``
 or ``coef_select``, which is high for exactly the access phase, and the gate
 enable is that flop and the access's write strobe. The fields and words
 load ``apb_pwdata`` at the same ``pclk`` edge as in the base revision, with
-the same two wait states, and a write refused in its access phase opens no
+the same wait states, and a write refused in its access phase opens no
 gate. ``psel_q`` stays out of the setup decode, because the synchronizer
 holds it low for two edges after ``presetn`` and a write whose setup phase
 falls there must still load.
